@@ -61,9 +61,10 @@ OWN_CHECKS = scan-shift scan-shift-bad reset-xcheck reset-xcheck-bad check-targe
 # Sign-off from a clean checkout, outside CI: the flow to GDS, the whole
 # command in both modes, then the project's own checks on the final netlist
 # and database, each also on its bad input. It takes hours.
+# RECORD=1 renews runs/signoff.csv from this run's figures.
 signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/route.png
 	status=0; \
-	$(SIGNOFF) --out build/signoff/gau || status=1; \
+	$(SIGNOFF) $(if $(RECORD),--record) --out build/signoff/gau || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
 	exit $$status
 
