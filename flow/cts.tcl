@@ -185,6 +185,23 @@ foreach entry $macro_pins {
   puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName], [expr {$best_distance / 1000.0}] um"
 }
 
+# A leaf that takes an SRAM clock pin as well as its registers is the
+# largest buffer of the tree.
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach entry $macro_pins {
+  set driver [[[lindex $entry 0] getNet] getFirstOutput]
+  [$driver getInst] swapMaster $leaf_master
+}
+
+# The roots stand about 95 um from the clock pin, which the port's driver
+# cannot swing within the slew limit: a buffer at the pin drives them.
+set port [$block findBTerm clk_core]
+set pin_box [$port getBBox]
+set dbu [$block getDbUnitsPerMicron]
+insert_buffer -net clk_core -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clkbuf_pin_clk_core \
+  -net_name clk_core_pin \
+  -location [list [expr {[$pin_box xMin] / double($dbu)}] 2.0]
+
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 

@@ -11,8 +11,12 @@ set_dont_use $::env(FLOW_DONT_USE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # repair
+# test_mode drives all 150 clock gates. Repair skips a net under case
+# analysis, so the case is lifted while the net gets its buffers.
 estimate_parasitics -placement
-repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports test_mode]
 # With clock reconvergence pessimism removal on, each setup move on this
 # tree takes seconds and the worst slack does not improve. Setup is
 # repaired without it, which is pessimistic by the shared part of the
@@ -21,6 +25,8 @@ repair_design
 sta::set_crpr_enabled 0
 repair_timing -setup -max_iterations 10
 sta::set_crpr_enabled 1
+# setup moves can load a net past its slew limit
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 12
 detailed_placement
 optimize_mirroring

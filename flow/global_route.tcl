@@ -23,7 +23,9 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-repair_design
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports test_mode]
 # With clock reconvergence pessimism removal on, each setup move on this
 # tree takes seconds and the worst slack does not improve. Setup is
 # repaired without it, which is pessimistic by the shared part of the
@@ -32,6 +34,8 @@ repair_design
 sta::set_crpr_enabled 0
 repair_timing -setup -max_iterations 10
 sta::set_crpr_enabled 1
+# setup moves can load a net past its slew limit
+repair_design -slew_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 12
 global_route -start_incremental
 detailed_placement

@@ -116,6 +116,14 @@ available. Area is report_design_area's, cells and macros.
      - 0
      - not run
      - 13,340
+   * - :doc:`route_3_electrical` (route run 3)
+     - global route and repair, from route run 2's placement
+     - -95.3
+     - -11.5
+     - 7.3
+     - 0
+     - not run
+     - 13,338
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3
