@@ -396,11 +396,12 @@ pins, and M7 straps that are the block's supply pins. Signals route on M1 to
 M7.
 
 ``clk_core`` is built as one tree from its south pin. The tree uses LVT
-buffers (BUFx4 to BUFx12) and is estimated and routed on M4 and above. The
-SRAM clock pins are taken off the net while the tree is built and then hang
-on the nearest leaf buffer of the register tree, so that the SRAMs are
-clocked with the registers around them rather than by a macro tree of their
-own. ``clk_ref`` clocks only the timebase toggle flop and its reset
+buffers (BUFx4 to BUFx12) and is estimated and routed on M4 and above. A
+BUFx12 beside the pin drives the roots, which stand near the middle of the
+core. The SRAM clock pins are taken off the net while the tree is built and
+then hang on the nearest leaf buffer of the register tree, which becomes a
+BUFx12, so that the SRAMs are clocked with the registers around them rather
+than by a macro tree of their own. ``clk_ref`` clocks only the timebase toggle flop and its reset
 synchronizer.
 
 Each channel's registers and the walker's share one clock gate in the RTL,
@@ -409,7 +410,8 @@ tree is built, every gate is split into one ICGx2 for each group of about 12
 of its registers, grouped by location, and each is placed at the middle of
 its group (49 gates become about 150). All clock gates take their test
 enable from ``test_mode``, which is static during tests, so that scan
-enable drives only the scan flops.
+enable drives only the scan flops. ``test_mode`` gets its own buffer tree
+after the clock tree is built.
 
 Scan uses 16 chains stitched by location: chains 0 to 14 hold the
 ``clk_core`` flops, and chain 15 holds the ``clk_ref`` toggle flop alone, so
