@@ -124,6 +124,14 @@ available. Area is report_design_area's, cells and macros.
      - 0
      - not run
      - 13,338
+   * - :doc:`place_5_head_decode` (run 5)
+     - setup repair after placement, RTL trial not kept
+     - -59.5
+     - -10.3
+     - 4.8
+     - not routed
+     - not routed
+     - not recorded
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3
