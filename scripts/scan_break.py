@@ -21,8 +21,10 @@ def read_chain_cells(netlist):
             flops[name] = (match, pins)
             drivers[pins['QN']] = (cell, name, pins['SI'])
         elif cell.startswith('BUF'):
+            # the tree's dummy loads drive nothing
             pins = parse_pins(body)
-            drivers[pins['Y']] = (cell, name, pins['A'])
+            if 'Y' in pins and 'A' in pins:
+                drivers[pins['Y']] = (cell, name, pins['A'])
     return drivers, flops
 
 
