@@ -4,10 +4,10 @@ Runs
 Each row is one run of the flow in flow/ on the RTL of the day, at
 ``NUM_CHANNELS`` = 48. Slack is at SS (setup) and FF (hold) with 5% derate
 and the SDC's uncertainty: with ideal clocks and placement parasitics up to
-setup repair, with the built tree after it, and from global-route
-parasitics after global routing. Hold is not repaired before the clock
-tree. No run has finished detailed routing yet, so no DRC count is
-available. Area is report_design_area's, cells and macros.
+setup repair, with the built tree after it, from global-route parasitics
+after global routing, and from extracted parasitics after detailed
+routing. Hold is not repaired before the clock tree. DRC counts the
+router's violations. Area is report_design_area's, cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -116,6 +116,14 @@ available. Area is report_design_area's, cells and macros.
      - 0
      - not run
      - 13,340
+   * - :doc:`signoff_1_first_whole` (route run 2)
+     - detailed route, fill and extraction
+     - -90.8
+     - -10.7
+     - 3.8
+     - 0
+     - 2
+     - 13,340
    * - :doc:`route_3_electrical` (route run 3)
      - global route and repair, from route run 2's placement
      - -95.3
@@ -143,4 +151,5 @@ available. Area is report_design_area's, cells and macros.
 
 :doc:`synth_sizes` gives the cell counts at 40, 48 and 56 channels. The
 placement picture of route run 1 is place.png: macros in yellow, flops in blue,
-other cells in green, taps in grey and signal pins in red.
+other cells in green, taps in grey and signal pins in red. The routed
+picture of route run 2 is route.png: M3 in red, M4 in blue.

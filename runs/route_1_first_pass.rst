@@ -73,12 +73,12 @@ pessimistic. Area is report_design_area's, cells and macros.
      - 13,349
      - 970
    * - detailed route
-     - 8 violations after iteration 4, still running
+     - 8 violations after iteration 4; stopped in iteration 5 when the session ended
      -
      -
      -
      -
-     - 12,300 so far
+     - over 12,300
 
 What the tools reported
 -----------------------
@@ -266,3 +266,7 @@ The own checks passed on the global-routed netlist and database: scan shift
 through all 16 chains (8,365 flops), the four-state reset simulation (834
 cycles) and the targets above. Detailed routing did not finish in time for
 this record, so the pending list holds only the figures above.
+
+Route run 2 was then routed in detail, filled and streamed to GDS, and
+``signoff run`` ran whole on it: see the record "Sign-off run 1: the first
+whole run on a routed database".
