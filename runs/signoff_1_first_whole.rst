@@ -22,9 +22,11 @@ repairs of route run 3 (commit e46fa43) came later and are not in this
 database.
 
 The clone had no lock beside it, so ``lock`` was not applicable in that
-run. A second whole run, from the repository at commit a078bc0 with the
-pending rows of this record, gave the verdict below with the lock
-compared.
+run. A second whole run on the same database, from the repository at commit
+a078bc0 with the pending rows of this record and ``-j 12``, compared the
+lock (2 of 2 items) and the record (18 of 18 items) and ended::
+
+   SIGNOFF OPEN gau (not signed off): 24 passed; open: routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Stages
 ------
@@ -128,9 +130,10 @@ routed picture is route.png (M3 in red, M4 in blue, macro outlines).
 Verdict
 -------
 
-The first run ended ``SIGNOFF FAIL gau (not signed off): 22 passed;
-failed: routing, ir, slack, clocks, electrical``. Every failing item now
-stands in signoff/pending with its figure.
+The first run took 16 minutes and ended ``SIGNOFF FAIL gau (not signed
+off): 22 passed; failed: routing, ir, slack, clocks, electrical``. Every
+failing item now stands in signoff/pending with its figure, and the second
+run ended in SIGNOFF OPEN.
 
 .. list-table::
    :header-rows: 1
@@ -216,9 +219,10 @@ Own checks
    * - scan shift, final netlist
      - pass: 16 of 16 chains, 8,365 scan flops, 1,244 shifts
    * - scan shift, bad input
-     - did not run: the script that breaks two chains stopped on the tree's
-       dummy loads (buffers with no output); fixed in commit a078bc0 and
-       run again (see below)
+     - did not run in the sign-off run: the script that breaks two chains
+       stopped on the tree's dummy loads (buffers with no output). Fixed in
+       commit a078bc0 and run again on the same netlist: chains 4 and 9
+       fail as they must
    * - reset X-check, final netlist
      - pass: 834 cycles, no control output unknown after reset
    * - reset X-check, bad input
