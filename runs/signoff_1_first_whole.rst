@@ -130,7 +130,7 @@ routed picture is route.png (M3 in red, M4 in blue, macro outlines).
 Verdict
 -------
 
-The first run took 16 minutes and ended ``SIGNOFF FAIL gau (not signed
+The first run took about 15 minutes and ended ``SIGNOFF FAIL gau (not signed
 off): 22 passed; failed: routing, ir, slack, clocks, electrical``. Every
 failing item now stands in signoff/pending with its figure, and the second
 run ended in SIGNOFF OPEN.
