@@ -140,8 +140,10 @@ check's key; the whole run now ends in SIGNOFF OPEN.
   pin and larger SRAM leaves, and leaves 2 flow-reported misses at global
   route; it has not been routed.
 - Clock slew at TT: 86.4 ps on 36 leaf pins against 60 ps.
-- IR drop: 4.71% on VDD and 4.80% on VSS against 3%, worst at
-  walker.stale_bitmap.bank[3]; not yet analysed.
+- IR drop: 4.71% on VDD and 4.80% on VSS against 3%. The four register
+  files of the stale bitmap drop 16.9 to 33.0 mV at their pins, the SRAMs
+  at most 4.9 mV and the standard cells at most 3.7 mV, so their grid
+  connection is what needs mending.
 - Routing: two M4 spacing markers between the rdata[0] wires of
   reorder.bank_ram[0] and [1] and the macros above them.
 - The die for 52% (review case R11): the routed cell area needs a core of
