@@ -129,9 +129,8 @@ check's key; the whole run now ends in SIGNOFF OPEN.
   reload on the retire of the merge decision in I1, a single-cycle loop
   from the head registers back to themselves through the channel lookup,
   the sequence compare and the arbitration. Decoding the channel ahead of
-  the heads did not help (run record "Placement run 5: channel fields decoded
-  ahead of the FIFO heads"); the loop itself
-  has to be cut.
+  the heads did not help (run record "Placement run 5: channel fields
+  decoded ahead of the FIFO heads"); the loop itself has to be cut.
 - Shift mode: the reset pins miss removal on the two synchronizers
   (-70.2 ps at SS). The shift constraints lack the functional constraints'
   hold exception on the resets.
