@@ -4,7 +4,9 @@ Route run 3: slew repair from the clock tree
 Route run 3 restarted from the placed database of route run 2 (the clock
 tree stage onwards) with three changes to the flow, made after reading the
 global-route electrical report of route run 2 (237 slew violations). It
-was judged at global route; it was not routed in detail.
+was judged at global route; it was not routed in detail. It ran on 6
+threads at commit e46fa43's flow and again on 8 threads from the same
+placement at commit a078bc0's, and both gave the same figures.
 
 Causes found in route run 2
 ---------------------------
