@@ -148,5 +148,5 @@ check's key; the whole run now ends in SIGNOFF OPEN.
 - The die for 52% (review case R11): the routed cell area needs a core of
   25,670 um2; the die's grid gives 53.1% now or 51.0% one step larger.
 - The B0 hold and transition ECO.
-- CI takes about 45 minutes, against an aim of 20, because timing-driven
+- CI takes 45 to 50 minutes, against an aim of 20, because timing-driven
   global placement takes 28 (run record "Global placement run time").
