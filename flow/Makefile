@@ -25,7 +25,7 @@ define stage
 endef
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-global flow-stitch flow-repair flow-place flow-timing
-.PHONY: flow-cts flow-cts-repair flow-grt flow-route flow-final flow-gds
+.PHONY: flow-cts flow-cts-repair flow-grt flow-route flow-route-repair flow-final flow-gds
 .PHONY: flow-picture flow-route-picture flow-check flow-check-bad flow-clean
 .PHONY: ci-flow ci-placed ci-floorplan ci-early ci-floorplan-bad
 
@@ -42,6 +42,7 @@ flow-cts: $(FLOW_BUILD)/4_1_cts.odb
 flow-cts-repair: $(FLOW_BUILD)/4_2_repair.odb
 flow-grt: $(FLOW_BUILD)/5_1_grt.odb
 flow-route: $(FLOW_BUILD)/5_2_route.odb
+flow-route-repair: $(FLOW_BUILD)/5_3_repair.odb
 flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds: $(FLOW_BUILD)/6_final.gds
 
@@ -95,8 +96,11 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_2_repair.odb $(call inputs,global_rou
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call inputs,detail_route,flow/detail_route.tcl flow/route.mk $(STAGE_COMMON))
 	$(call stage,detail_route)
 
+$(FLOW_BUILD)/5_3_repair.odb: $(FLOW_BUILD)/5_2_route.odb $(call inputs,route_repair,flow/route_repair.tcl $(SDC_FILE) $(STAGE_COMMON))
+	$(call stage,route_repair)
+
 # fill, netlist, parasitics
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_2_route.odb $(call inputs,finish,flow/finish.tcl flow/route.mk $(SDC_FILE) $(STAGE_COMMON))
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_3_repair.odb $(call inputs,finish,flow/finish.tcl flow/route.mk $(SDC_FILE) $(STAGE_COMMON))
 	$(call stage,finish)
 
 $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] open.tcl]
 
-read_db $::env(FLOW_BUILD)/5_2_route.odb
+read_db $::env(FLOW_BUILD)/5_3_repair.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 

@@ -1,0 +1,159 @@
+source [file join [file dirname [info script]] open.tcl]
+
+read_db $::env(FLOW_BUILD)/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source [file join [file dirname [info script]] wire_rc.tcl]
+set_dont_use $::env(FLOW_DONT_USE)
+set block [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(FLOW_BUILD)/5_2_route.spef
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(FLOW_BUILD)/5_2_route.spef
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -digits 3
+
+# The last repair only swaps threshold voltage. A swapped cell keeps its
+# outline and pins, so every wire stays as routed and no net is routed
+# again. What a swap cannot mend is left for sign-off to report.
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [$inst getMaster]
+}
+
+# transition: the driver of each pin over its limit goes to SLVT
+proc slvt_of {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} faster]} {
+    return ""
+  }
+  set lib [lindex [get_lib_cells -quiet */$faster] 0]
+  if {$lib eq ""} {
+    return ""
+  }
+  return $faster
+}
+
+proc slew_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  dict keys $drivers
+}
+
+for {set round 0} {$round < 3} {incr round} {
+  set swapped 0
+  foreach name [slew_drivers] {
+    set inst [$block findInst $name]
+    set faster [slvt_of [$inst getMaster]]
+    if {$faster ne ""} {
+      replace_cell [get_cells $name] $faster
+      incr swapped
+    }
+  }
+  puts "route_repair: transition round $round, $swapped drivers to SLVT"
+  if {!$swapped} {
+    break
+  }
+}
+
+# setup at SS: on each failing path the slowest cell that is not yet
+# SLVT goes to SLVT, then the paths are timed again
+# The resizer's own swaps stop in the global router's callbacks on a
+# routed database (signal 11 in GlobalRouter::addDirtyNet), so the swaps
+# are made here.
+proc slowest_cell {path} {
+  set slowest ""
+  set worst 0.0
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set delay [expr {$arrival - $previous}]
+      if {$delay > $worst && [slvt_of [[sta::sta_to_db_inst $cell] getMaster]] ne ""} {
+        set worst $delay
+        set slowest $cell
+      }
+    }
+    set previous $arrival
+  }
+  return $slowest
+}
+
+# 3 ps above zero, for the difference to sign-off's extraction
+set margin 3
+for {set round 0} {$round < 40} {incr round} {
+  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $margin]
+  set cells {}
+  foreach path $paths {
+    set cell [slowest_cell $path]
+    if {$cell ne ""} {
+      dict set cells [get_full_name $cell] $cell
+    }
+  }
+  puts "route_repair: setup round $round, [llength $paths] endpoints, [dict size $cells] cells to SLVT"
+  if {![dict size $cells]} {
+    break
+  }
+  foreach cell [dict values $cells] {
+    replace_cell $cell [slvt_of [[sta::sta_to_db_inst $cell] getMaster]]
+  }
+}
+
+# every change must keep the layout
+set swaps_file [open $reports/route_repair_swaps.tsv w]
+puts $swaps_file "instance\tfrom\tto"
+set swaps 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start $name]} {
+    error "route_repair: $name was added, which needs routing"
+  }
+  set old [dict get $start $name]
+  set new [$inst getMaster]
+  if {$old eq $new} {
+    continue
+  }
+  if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+    error "route_repair: $name changed outline ([$old getName] to [$new getName])"
+  }
+  puts $swaps_file "$name\t[$old getName]\t[$new getName]"
+  incr swaps
+}
+close $swaps_file
+puts "route_repair: $swaps cells swapped"
+
+write_db $::env(FLOW_BUILD)/5_3_repair.odb
+
+# reports
+report_worst_slack -max -digits 1 > $reports/route_repair_slack.txt
+report_tns -max -digits 1 >> $reports/route_repair_slack.txt
+report_worst_slack -min -digits 1 >> $reports/route_repair_slack.txt
+report_tns -min -digits 1 >> $reports/route_repair_slack.txt
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $reports/route_repair_electrical.txt
+puts [exec cat $reports/route_repair_slack.txt]
+puts [exec cat $reports/route_repair_electrical.txt]
