@@ -9,9 +9,6 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_BUILD)/reports
 
 # parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_BUILD)/5_2_route.spef
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_2_route.spef

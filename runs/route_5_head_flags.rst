@@ -3,9 +3,9 @@ Route run 5: the revised I1 merge
 
 Route run 5 is the first run of the revised I1 merge (commit a4d88fb's
 RTL) with route run 4's flow (commit 70e77a2), from synthesis to global
-routing on 4 threads. Detailed routing was then started from its
-global-routed database on 10 threads; its first iteration is recorded
-below, and the session ended before the route did.
+routing on 4 threads. Detailed routing ran from its global-routed database
+on 10 threads and ended clean; the sign-off of its database is in
+:doc:`signoff_2_revised_merge`.
 
 Cause
 -----
@@ -110,7 +110,17 @@ keep-out leads again (6,228)::
    eolKeepOut           0   6228      0    401      0    619      0     84
 
 The extra markers follow the extra cells: 12% more wire at global route
-and 2.5 points more utilization.
+and 2.5 points more utilization. The route then converged in seven
+iterations, with no marker left, in 2 h 51 min (2 h 58 min for the stage,
+pin access included, 27.6 GB at its peak)::
+
+   iteration      0       1       2     3    4    5    6
+   markers   18,927   2,597   1,947    41    3    3    0
+   minutes       35      47      43    21    8    6   11
+
+Sign-off run 1's two M4 markers beside the stacked reorder SRAMs did not
+come back: with 1 um between stacked macros the sign-off routing check
+passes on this database.
 
 Open
 ----
@@ -123,4 +133,6 @@ Open
   tried together.
 - The clock gates' early clocks cost setup on their enables and show as
   the 235 ps spread between the earliest and latest clock pins.
-- Not routed in detail; no sign-off figure exists for this RTL.
+- Detailed routing takes about three hours on 10 threads, against the
+  hour aimed at. The first iteration is led by M2 end-of-line keep-out at
+  cell pins; padding kept through detailed placement has not been tried.
