@@ -149,12 +149,28 @@ router's violations. Area is report_design_area's, cells and macros.
      - 15,978 after iteration 0
      - 13,354
    * - :doc:`route_5_head_flags` (route run 5)
-     - global route and repair, revised I1 merge; first routing iteration
+     - global route and repair, revised I1 merge
      - -24.3
      - -0.06
      - 0.1
      - 0
-     - 18,927 after iteration 0
+     - not run
+     - 14,000
+   * - :doc:`signoff_2_revised_merge` (route run 5)
+     - detailed route, fill and extraction
+     - -16.8
+     - -0.04
+     - -0.6
+     - 0
+     - 0
+     - 14,000
+   * - :doc:`signoff_2_revised_merge` (route run 5)
+     - last repair on the routed database, fill and extraction
+     - 3.1
+     - 0
+     - -0.6
+     - 0
+     - 0
      - 14,000
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
@@ -168,4 +184,6 @@ router's violations. Area is report_design_area's, cells and macros.
 :doc:`synth_sizes` gives the cell counts at 40, 48 and 56 channels. The
 placement picture of route run 1 is place.png: macros in yellow, flops in blue,
 other cells in green, taps in grey and signal pins in red. The routed
-picture of route run 2 is route.png: M3 in red, M4 in blue.
+picture of route run 5 after its last repair is route.png: macros in gold,
+cell rows in grey, M3 in blue and M4 in green (wires longer than 5 um
+only), signal pins in red outside the die edge.

@@ -125,7 +125,8 @@ router's last lines::
 
 Wire length is 487,852 um with 644,110 vias; M3 carries 176,000 um, M2,
 M4 and M5 85,000 to 103,000 um each, M6 and M7 21,000 and 15,500 um. The
-routed picture is route.png (M3 in red, M4 in blue, macro outlines).
+routed picture of this run was the first route.png (M3 in red, M4 in blue,
+macro outlines); route run 5's has replaced it.
 
 Verdict
 -------
