@@ -172,6 +172,14 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 14,000
+   * - :doc:`signoff_3_clean` (sign-off run 3)
+     - empty build folder to GDS, last repair, SIGNOFF PASS
+     - 3.1
+     - 0
+     - -0.6
+     - 0
+     - 0
+     - 14,000
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3

@@ -6,19 +6,16 @@ per-channel sequence order, declares a gap when a message is lost on both
 lines, and marks every instrument of a gapped channel stale until the host
 reports a snapshot applied. It is one flat ASAP7 block at 1.0 GHz with 48
 channels and 14 SRAM macros. The statement of work plans about 48,000 placed
-cells; the current RTL synthesizes to 53,214.
+cells; the current RTL synthesizes to 53,200 and places to 58,400 with the
+clock tree, taps and repair buffers.
 
-![routed database, M3 and M4](runs/route.png)
+![routed database after the last repair: macros, cell rows, M3 and M4, pins](runs/route.png)
 
-The design is not signed off. The A0 database of sign-off run 1 was routed,
-filled and streamed to GDS, and `signoff run` ran whole on it in both
-modes: DRC, LVS, power, gate-level simulation, equivalence and the
-constraint checks passed; setup at SS, clock slew, slew on `test_mode`,
-IR drop and two routing markers failed. Since then the I1 merge has been
-revised to cut the loop that held setup back, and the floorplan, power grid,
-clock tree and estimates have been changed for the other misses. Those
-changes have been judged at global route (route runs 4 and 5) but not yet
-routed in detail or signed off; see Open work.
+A0 is signed off. Sign-off run 3 built it from an empty build folder to
+GDS, `signoff run` ended SIGNOFF PASS in both modes at SS, TT and FF with
+the lock compared, and the project's own checks passed, each failing on
+its bad input. The B0 ECO, the hand-off views and the integration manual
+are still open (see Open work).
 
 ## Documents
 
@@ -31,67 +28,48 @@ routed in detail or signed off; see Open work.
 
 ## Targets and results
 
-Every figure in this table comes from sign-off run 1 (run record "Sign-off
-run 1: the first whole run on a routed database"): the flow of commit
-0148c47, whose flow, constraints and RTL equal those of commit 4007b9e,
-built to GDS by `make signoff THREADS=8`, then `signoff run` whole and the
-own checks on the final netlist and database. Later commits change the RTL,
-the flow and the shift constraints; the table after this one gives what
-has been measured on them.
+Every figure in this table comes from sign-off run 3 (run record "Sign-off
+run 3: A0 from an empty build folder"): `make flow-route THREADS=10` from
+commit 66a5f07 in a clone with an empty build folder, then
+`make signoff THREADS=10 RECORD=1` at commit 81f99a7, which kept the
+stages up to detailed routing by the content of their inputs. Later
+commits do not change the RTL, the constraints or the A0 flow's stages.
 
 | target | limit | measured | check |
 |---|---|---|---|
 | throughput, both feeds at full rate | at least 1,000 descriptors per kcycle | 1,000 | `signoff` goals |
-| in-order latency, pin to pin | at most 9 cycles | 7 | `signoff` goals |
+| in-order latency, pin to pin | at most 9 cycles | 8 | `signoff` goals |
 | 1,024-entry walk after its gap | at most 300 cycles | 257 | `signoff` goals |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `signoff` mutants |
 | RTL coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff` coverage |
 | gate-level simulation | every test, synthesized and final netlist | 22 of 22 | `signoff` gatesim |
-| placed cells | about 48,000 | 47,384 synthesized, 52,298 placed after the tree and repair (fill and macros aside) | `signoff` size, placement |
-| setup slack, func, SS / TT / FF | not negative | -90.8 / +147.5 / +216.6 ps, 175 endpoints miss at SS | `signoff` slack |
-| hold slack, func, SS / TT / FF | not negative | +17.4 / +10.0 / +3.8 ps | `signoff` slack |
-| hold and removal, shift, SS / TT / FF | not negative | -70.2 / -53.3 / -44.8 ps, removal on the reset synchronizers | `signoff` slack |
-| max transition, data | 160 ps | 1,928 ps on `test_mode`, 178 pins over at SS | `signoff` electrical |
-| max transition, clock pins, TT | 60 ps | 86.4 ps, 36 of 8,369 pins over | `signoff` clocks |
-| IR drop, static, VDD / VSS | at most 3% | 4.71% / 4.80% | `signoff` ir |
-| power at TT on the workload | none set | 92.77 mW (macros 68.64) | `signoff` power |
-| routing rules, DRC, LVS | clean | 2 M4 spacing markers; DRC clean; LVS clean | `signoff` routing, drc, lvs |
-| utilization of the core (cells, taps, macros) | 52% | 53.1% | `make check-targets` |
-| SLVT share of cells | at most 35% | 10.6% | `make check-targets` |
-| hold buffers | under 8% of cell area | 2.01% (2,155 buffers) | `make check-targets` |
-| clock skew, registers, SS / FF | at most 100 ps | 94.5 / 59.4 ps | `make check-targets` |
-| clock insertion delay, SS | at most 450 ps | 373.1 ps registers, 387.5 ps SRAMs | `make check-targets` |
+| placed cells | about 48,000 | 53,200 synthesized, 58,400 placed (fill and macros aside) | `signoff` size, placement |
+| setup slack, func, SS / TT / FF | not negative | +3.1 / +138.6 / +207.4 ps | `signoff` slack |
+| hold slack, func, SS / TT / FF | not negative | +16.2 / +9.6 / +0.4 ps | `signoff` slack |
+| setup and hold, shift | not negative | setup +808.4 ps at SS, hold +0.4 ps at FF | `signoff` slack |
+| max transition, data | 160 ps | no pin over | `signoff` electrical |
+| max transition, clock pins, TT | 60 ps | 35.4 ps | `signoff` clocks |
+| IR drop, static, VDD / VSS | at most 3% | 2.05% / 1.99% | `signoff` ir |
+| power at TT on the workload | none set | 91.6 mW (macros 68.6) | `signoff` power |
+| routing rules, DRC, LVS | clean | clean | `signoff` routing, drc, lvs |
+| utilization of the core (cells, taps, macros) | 52% | 54.6% | `make check-targets` |
+| SLVT share of cells | at most 35% | 10.0% | `make check-targets` |
+| hold buffers | under 8% of cell area | 1.15% (1,336 buffers) | `make check-targets` |
+| clock skew, registers, SS / FF | at most 100 ps | 55.8 / 37.4 ps | `make check-targets` |
+| clock insertion delay, SS | at most 450 ps | 361.2 ps registers, 369.9 ps SRAMs | `make check-targets` |
 | pin sides and order | as in the floorplan | all 289 pins | `make check-targets` |
-| scan shift, 16 chains | every chain | 16 of 16, 8,365 flops | `make scan-shift` |
-| control outputs known after reset | every cycle | 834 cycles, none unknown | `make reset-xcheck` |
+| scan shift, 16 chains | every chain | 16 of 16, 8,425 flops | `make scan-shift` |
+| control outputs known after reset | every cycle | 836 cycles, none unknown | `make reset-xcheck` |
 
-The routed database held 7,840.8 um2 of standard cells and 5,384.4 um2 of
-macros. The outline was fixed from them at 139.05 x 194.67 um (51.6% for
-that area); it is a locked goal, and the die no longer follows synthesis.
-
-Measured since sign-off run 1, short of sign-off (slack at SS with 5%
-derate and hold at FF; placement estimates up to the tree repair,
-global-route parasitics after it):
-
-| item | sign-off run 1 | now | run |
-|---|---|---|---|
-| setup, ideal clocks after setup repair | -48.7 ps (platform wire RC) | +0.1 ps, TNS 0 (wire RC + 7%) | route run 5, commit a4d88fb |
-| setup after the tree and its repair | -65.6 ps | -17.2 ps, TNS -0.05 ns | route run 5 |
-| setup at global route, after its repair | -93.0 ps | -24.3 ps, TNS -0.06 ns | route run 5 |
-| hold at global route, after its repair | +1.4 ps | +0.1 ps | route run 5 |
-| worst clock pin slew at SS, placement estimate | 116.2 ps (route run 3) | 53.4 ps, registers 44.4 ps | route run 4 |
-| shift-mode removal on the reset synchronizers | -70.2 ps | no path (resets held by case analysis) | `signoff run --only timing` on sign-off run 1's database |
-| in-order latency | 7 cycles | 8 cycles (bound 9), throughput 1,000 per kcycle, walk 257 cycles | `make bench` at commit 7090681 |
-| mutants, coverage | 30 of 30, 20 of 20; 100% / 99.6% | 30 of 30, 20 of 20; 100% / 99.6% | `make mutants`, `make coverage` at commit 7090681 |
-| synthesized cells | 47,398 | 53,214 | route run 5 |
-| utilization | 53.1% (routed, old die) | 54.6% of the fixed core at global route | route run 5 |
-| first routing iteration, markers | 17,987 | 15,978 on the old RTL (route run 4), 18,927 on the current (route run 5) | route runs 4 and 5 |
+The die is fixed at 139.05 x 194.67 um (27,069 um2, a locked goal). The
+final database holds 8,499.3 um2 of standard cells and 5,384.4 um2 of
+macros in a core of 25,645.9 um2, and 544,428 um of wire.
 
 `NUM_CHANNELS` is 48. The RTL before the merge revision synthesized to
 42,756 cells at 40 channels, 47,398 at 48 and 53,287 at 56 (run record
 "Synthesis at 40, 48 and 56 channels"), so 48 channels was the size nearest
 the planned 48,000. The revised merge looks up the channel state for two
-head candidates in each FIFO and brings 48 channels to 53,214 cells.
+head candidates in each FIFO and brings 48 channels to 53,200 cells.
 
 ## Tools
 
@@ -136,9 +114,10 @@ still sit in the macro halos. Timing-driven placement and the setup repair
 after it run only in `make flow-place`, `make flow-timing` and
 `make signoff`.
 
-`make signoff` runs outside CI and takes hours. It builds the flow to GDS
-(clock tree, repair on the tree, global and detailed routing, fill,
-extraction and stream-out), runs the whole `signoff run signoff/gau.toml`
+`make signoff` runs outside CI and took 4 h 13 min on 10 threads in
+sign-off run 3, 2 h 23 min of it in detailed routing. It builds the flow to GDS (clock tree,
+repair on the tree, global and detailed routing, a last repair on the
+routed database, fill, extraction and stream-out), runs the whole `signoff run signoff/gau.toml`
 in both modes, and then the project's own checks on the final netlist and
 database, each of which must also fail on its bad input. With `RECORD=1`
 the run renews runs/signoff.csv, against which `signoff` compares its main
@@ -153,50 +132,40 @@ figures.
 Other targets: `make model` (the two Murphi models, outside CI, about four
 minutes), `make flow-place` (the flow to detailed placement), the stage
 targets `flow-timing`, `flow-cts`, `flow-cts-repair`, `flow-grt`,
-`flow-route`, `flow-final` and `flow-gds`, and the pictures `flow-picture`
+`flow-route`, `flow-route-repair`, `flow-final` and `flow-gds`, and the pictures `flow-picture`
 and `flow-route-picture`. A stage reruns when the content of its inputs
 changes.
 
+The last repair (flow/route_repair.tcl) only swaps threshold voltage on
+the routed database: drivers of pins over their transition limit, and the
+slowest cells of paths that miss setup at SS, go to SLVT. A swap keeps the
+cell's outline and pins, so no wire is routed again, and the stage stops if
+a cell was added or changed its outline. The routed database is extracted
+in a stage of its own (flow/route_spef.tcl) because extraction rewrites
+the wires in memory and a database written after it loses short wire ends
+in the GDS.
+
 ## Open work
 
-Each failing item of sign-off run 1 that is still open stands in
-signoff/pending under its check's key; the whole run on that database ends
-in SIGNOFF OPEN. None of the fixes below has been through `signoff run` on
-a routed database yet.
-
-- Setup at SS: -90.8 ps in sign-off run 1. The revised merge cuts the FIFO
-  head loop; at global route setup is -24.3 ps, TNS -0.06 ns (route run 5).
-  The worst paths left are the flag lookups themselves. It needs detailed
-  routing and sign-off.
-- Area: the revised merge adds 12% of cells (53,214 synthesized) and
-  utilization is 54.6% at global route against the outline's 52% (check
-  band 50 to 55%). Renewing a waiting head's behind flag from the last
-  state write, instead of a second lookup, saved about 2,800 cells in a
-  trial and has not been combined with the port-word wait.
-- Clock slew at TT: 86.4 ps in sign-off run 1. Macro clock pins now have
-  leaves of their own; the worst clock pin is 53.4 ps at SS by placement
-  estimate (route run 4). Extracted figures at every corner are not yet
-  measured, and B0 needs every clock net under 110 ps at SS.
-- Data slew: route run 3's buffering of `test_mode` has not been through
-  detailed routing.
-- IR drop: 4.71% / 4.80% in sign-off run 1 at the register files, which now
-  have four to five M5 straps per supply instead of one or two; the
-  voltage map has not been read again.
-- Routing: the two M4 markers beside the stacked reorder SRAMs; the stack
-  now has a 1 um gap, not yet routed.
-- Detailed routing run time: 3 h 43 min in sign-off run 1. The first
-  iteration's markers are mostly M2 end-of-line keep-out at cell pins
-  (route run 4); padding kept through detailed placement is the next
-  change to judge.
-- The clock gates hang on a shallow tree of their own, 140 ps ahead of the
-  registers, which costs setup on their enables before repair and spreads
-  the clock pins' arrivals.
-- The B0 hold and transition ECO, the hand-off views and the release.
-- CI time: a clean clone of commit 7090681 with the bench and merge
-  changes, run under `env -i` with an empty HOME, passed `.ci/run` in
-  35 min 35 s on 8 threads while a 10-thread detailed route ran beside it;
-  an idle machine has not been measured this session (about 18 minutes
-  estimated from lighter runs). The aim is 20.
+- Area: the revised merge added 12% of cells, and utilization is 54.6%
+  against the outline's 52% (the own check's band ends at 55%). Renewing a
+  waiting head's behind flag from the last state write, instead of a
+  second lookup, saved about 2,800 cells in a trial and has not been
+  combined with the port-word wait.
+- Margins: setup at SS passes by 3.1 ps after the last repair and hold at
+  FF by 0.4 ps. B0's 10 ps of hold uncertainty is for its ECO to meet.
+- Detailed routing takes 2 h 51 min on 10 threads against the hour aimed
+  at. The first iteration is led by M2 end-of-line keep-out at cell pins
+  (6,228 of 18,927 markers in route run 5); padding kept through detailed
+  placement has not been tried.
+- The clock gates hang on a shallow tree of their own, about 140 ps ahead
+  of the registers before the tree repair (route run 5), which costs setup
+  on their enables and is mended by repair rather than by the tree.
+- B0_OPEN_LINE
+- CI time: a clean clone of commit 81f99a7, run under `env -i` with an
+  empty HOME and `THREADS=2` beside a 10-thread detailed route and a
+  4-thread ECO, passed `.ci/run` in 35 min 17 s. An idle machine on 8
+  threads has not been measured; the aim is 20 minutes.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
