@@ -1,0 +1,92 @@
+# B0 timing ECO on the routed A0 database
+ECO_BUILD ?= build/eco
+ECO_START ?= $(FLOW_BUILD)/6_final
+ECO_CORNERS = SS TT FF
+ECO_MODES = func shift
+ECO_OPENROAD = nice openroad -exit -no_init -threads 4
+
+export SS_LIB_FILES = $(call cell_libs,SS) $(ADDITIONAL_LIBS)
+export TT_LIB_FILES = $(call cell_libs,TT) $(ADDITIONAL_LIBS)
+export FF_LIB_FILES = $(call cell_libs,FF) $(ADDITIONAL_LIBS)
+
+# repair
+export ECO_SLEW_MARGIN = 10
+export ECO_HOLD_MARGIN = 3
+export ECO_ADDED_PCT = 3
+export ECO_ROUTE_ITERATIONS = 20
+
+ECO_ENV = CORNERS='$(ECO_CORNERS)' ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) \
+  ECO_SDC=$(abspath constraints/gau_func_b0.sdc)
+ECO_SOURCES = eco/eco.tcl eco/procs.tcl flow/open.tcl constraints/gau_func_b0.sdc constraints/gau_func.sdc
+
+define eco_stage
+	@mkdir -p $(ECO_BUILD)/logs
+	set -o pipefail; $(ECO_ENV) env time -f '$(1): %e s, %M kB' $(2) eco/$(1).tcl 2>&1 | tee $(ECO_BUILD)/logs/$(1).log
+endef
+
+.PHONY: eco eco-place eco-route eco-final eco-gds eco-measure-a0 eco-measure-b0 eco-compare eco-targets eco-targets-bad
+
+eco: $(ECO_BUILD)/5_final.gds $(ECO_BUILD)/compare.txt
+eco-place: $(ECO_BUILD)/3_place.odb
+eco-route: $(ECO_BUILD)/4_route.def
+eco-final: $(ECO_BUILD)/5_final.odb
+eco-gds: $(ECO_BUILD)/5_final.gds
+
+# transition and hold repair in one session, a database after each step:
+# 1_slew, 2_hold, then 3_place with the touched wires removed
+$(ECO_BUILD)/3_place.odb $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides: $(ECO_START).odb $(ECO_START).spef $(ECO_SOURCES)
+	$(call eco_stage,eco,$(ECO_OPENROAD))
+
+# Untouched nets keep their wiring as FIXED while the router runs, and
+# take ROUTED again after it.
+$(ECO_BUILD)/3_place.held.def: $(ECO_BUILD)/3_place.def
+	sed '/^NETS /,/^END NETS/ s/+ ROUTED /+ FIXED /' $< > $@
+
+$(ECO_BUILD)/4_route.def: $(ECO_BUILD)/3_place.held.def $(ECO_BUILD)/3_place.guides eco/route.tcl
+	$(call eco_stage,route,$(ECO_OPENROAD))
+	sed '/^NETS /,/^END NETS/ s/+ FIXED /+ ROUTED /' $(ECO_BUILD)/4_route.held.def > $@
+
+$(ECO_BUILD)/5_final.odb: $(ECO_BUILD)/4_route.def eco/finish.tcl
+	$(call eco_stage,finish,$(ECO_OPENROAD))
+
+$(ECO_BUILD)/4_route.odb $(ECO_BUILD)/5_final.v $(ECO_BUILD)/5_final.def $(ECO_BUILD)/5_final.spef: $(ECO_BUILD)/5_final.odb ;
+
+# The technology file names its LEFs relative to the DEF's folder.
+$(ECO_BUILD)/5_final.gds: $(ECO_BUILD)/5_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_BUILD)/klayout.lyt --lef-files $(STAGE_LEFS) --reference-dir $(ECO_BUILD)
+	set -o pipefail; GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' env time -f 'gds: %e s, %M kB' klayout -zz \
+	  -rd design_name=$(DESIGN_NAME) -rd in_def=$(ECO_BUILD)/5_final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+# Timing of a database under B0's constraints, one session per mode and
+# corner as sign-off runs them, three at a time.
+define eco_measure
+	@mkdir -p $(ECO_BUILD)/measure/$(1)
+	status=0; \
+	for mode in $(ECO_MODES); do \
+	  sessions=""; \
+	  for corner in $(ECO_CORNERS); do \
+	    MEASURE_DB=$(2).odb MEASURE_SPEF=$(2).spef MEASURE_SDC=constraints/gau_$${mode}_b0.sdc MEASURE_CORNER=$$corner \
+	      MEASURE_OUT=$(ECO_BUILD)/measure/$(1)/$${mode}_$$corner \
+	      nice openroad -exit -no_init -threads 1 eco/measure.tcl > $(ECO_BUILD)/measure/$(1)/$${mode}_$$corner.log 2>&1 & \
+	    sessions="$$sessions $$!"; \
+	  done; \
+	  for session in $$sessions; do wait $$session || status=1; done; \
+	done; \
+	exit $$status
+endef
+
+eco-measure-a0: $(ECO_START).odb $(ECO_START).spef
+	$(call eco_measure,a0,$(ECO_START))
+
+eco-measure-b0: $(ECO_BUILD)/5_final.odb
+	$(call eco_measure,b0,$(ECO_BUILD)/5_final)
+
+$(ECO_BUILD)/compare.txt: $(ECO_BUILD)/5_final.odb eco/measure.tcl eco/procs.tcl eco/compare.py
+	$(MAKE) eco-measure-a0 eco-measure-b0
+	python3 eco/compare.py $(ECO_BUILD)/measure/a0 $(ECO_BUILD)/measure/b0 | tee $@
+
+eco-compare: $(ECO_BUILD)/compare.txt
+

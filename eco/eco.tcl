@@ -1,0 +1,604 @@
+source [file join [file dirname [info script]] .. flow open.tcl]
+source [file join [file dirname [info script]] procs.tcl]
+
+set build $::env(ECO_BUILD)
+set reports $build/reports
+file mkdir $reports
+set clock [clock seconds]
+proc elapsed {step} {
+  set now [clock seconds]
+  puts [format "eco: %s took %d s" $step [expr {$now - $::clock}]]
+  set ::clock $now
+}
+
+# A0's routed database with its extracted parasitics, one copy per corner.
+# The parasitics go first: read after the constraints, which ask for
+# arrivals, they leave the timer with stale delays.
+read_db $::env(ECO_START).odb
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_START).spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+sta::set_recovery_removal_checks_enabled 1
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(FLOW_DONT_USE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Nets that the change touches are estimated from placement. Every other
+# net keeps its extracted parasitics.
+est::set_parasitics_src placement
+elapsed load
+
+set block [ord::get_db_block]
+remove_fillers
+global_route -start_incremental
+
+# the start, to tell changed cells from A0's
+set start {}
+foreach inst [$block getInsts] {
+  dict set start [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
+}
+set a0_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    incr a0_cells
+  }
+}
+set added_limit [expr {int(ceil($a0_cells * $::env(ECO_ADDED_PCT) / 100.0)) - 1}]
+puts "eco: A0 holds $a0_cells standard cells, fill, taps and endcaps aside; at most $added_limit may be added"
+
+# Clock tree frozen: its nets, every cell that drives one and the tree's
+# dummy loads. The registers and macros that it clocks are its sinks: they
+# may only change threshold voltage, which keeps their outline and pins, so
+# the clock nets keep their wires.
+set clock_nets [clock_nets]
+set frozen 0
+set sinks {}
+foreach clock_net $clock_nets {
+  set net [sta::sta_to_db_net $clock_net]
+  $net setDoNotTouch 1
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && ![[$driver getInst] isDoNotTouch]} {
+    [$driver getInst] setDoNotTouch 1
+    incr frozen
+  }
+}
+foreach clock_net $clock_nets {
+  foreach iterm [[sta::sta_to_db_net $clock_net] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm isOutputSignal] || [$inst isDoNotTouch]} {
+      continue
+    }
+    if {[$master isSequential] || [$master isBlock]} {
+      dict set sinks [$inst getName] $master
+    } else {
+      $inst setDoNotTouch 1
+      incr frozen
+    }
+  }
+}
+puts "eco: [llength $clock_nets] clock nets and $frozen of their cells frozen, [dict size $sinks] sinks"
+
+# Worst slack, total negative slack and failing endpoints of one corner,
+# from the paths themselves: after a register changes its cell, the
+# timer's running worst slack can lag by a clock period.
+proc slack_figures {side corner} {
+  set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+  if {![llength $ends]} {
+    set ends [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1 -sort_by_slack]
+    return [list [get_property [lindex $ends 0] slack] 0.0 0]
+  }
+  set worst 0.0
+  set total 0.0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+  }
+  list $worst $total [llength $ends]
+}
+
+proc summary {step} {
+  global reports
+  set file [open $reports/$step.txt w]
+  foreach corner $::env(CORNERS) {
+    foreach {side check} {max setup min hold} {
+      lassign [slack_figures $side $corner] worst total count
+      set line [format "%s %s %s: WNS %.1f ps, TNS %.1f ps, %d endpoints" $step $check $corner $worst $total $count]
+      puts $file $line
+      puts "eco: $line"
+    }
+  }
+  set data 0
+  set on_clock 0
+  foreach violation [slew_violators] {
+    if {[sta::is_clock [sta::find_pin [lindex $violation 0]]]} {
+      incr on_clock
+    } else {
+      incr data
+    }
+  }
+  set line "$step transition violations: $data on data pins, $on_clock on clock pins"
+  puts $file $line
+  puts "eco: $line"
+  close $file
+}
+
+proc setup_figures {} {
+  slack_figures max [lindex $::env(CORNERS) 0]
+}
+
+# Setup at SS may not get worse in any step: not the worst slack, not the
+# total, and no endpoint more than before.
+proc guard_setup {step before} {
+  lassign $before wns tns count
+  lassign [setup_figures] now_wns now_tns now_count
+  if {$now_wns < $wns - 0.05 || $now_tns < $tns - 0.05 || $now_count > $count} {
+    error [format "eco: %s made setup worse at SS: WNS %.1f to %.1f ps, TNS %.1f to %.1f ps, %d to %d endpoints" \
+      $step $wns $now_wns $tns $now_tns $count $now_count]
+  }
+}
+
+summary a0
+
+# Only new cells and cells whose size changed may move. Every other cell
+# is locked while the placer legalizes, and unlocked after.
+proc legalize {} {
+  global block start
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start $name]} {
+      continue
+    }
+    set master [lindex [dict get $start $name] 0]
+    if {[$master getWidth] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc added_cells {} {
+  global block start
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $start [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}
+
+# drive strengths of one cell, in one threshold voltage
+set ladders {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(\w+?)x(\d+(?:p\d+)?f?)_(ASAP7_75t_\w+)$} [$master getName] -> stem size flavour]} {
+      dict lappend ladders $stem,$flavour [list [expr {[$master getWidth] * [$master getHeight]}] [$master getName]]
+    }
+  }
+}
+
+proc dont_use {name} {
+  foreach pattern $::env(FLOW_DONT_USE) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Stronger cells for a driver: its own size in a faster threshold voltage,
+# which keeps the outline and pins, then larger sizes of its own voltage.
+# A clock sink takes only the first kind.
+proc stronger {name sink} {
+  global ladders
+  if {![regexp {^(\w+?)x(\d+(?:p\d+)?f?)_ASAP7_75t_(SL|L|R)$} $name -> stem size flavour]} {
+    return {}
+  }
+  set db [ord::get_db]
+  set master [$db findMaster $name]
+  set own [lindex [get_lib_cells */$name] 0]
+  set found {}
+  foreach faster [dict get {R {L SL} L {SL} SL {}} $flavour] {
+    set other ${stem}x${size}_ASAP7_75t_$faster
+    set twin [$db findMaster $other]
+    if {$twin ne "NULL" && ![dont_use $other] && [pin_shapes $twin] eq [pin_shapes $master]
+        && [sta::equiv_cells $own [lindex [get_lib_cells */$other] 0]]} {
+      lappend found $other
+    }
+  }
+  if {$sink} {
+    return $found
+  }
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  foreach entry [lsort -integer -index 0 [dict get $ladders $stem,ASAP7_75t_$flavour]] {
+    lassign $entry other_area other
+    if {$other_area > $area && ![dont_use $other] && [sta::equiv_cells $own [lindex [get_lib_cells */$other] 0]]} {
+      lappend found $other
+    }
+  }
+  return $found
+}
+
+proc net_slew {net} {
+  lindex [worst_slew [get_pins -quiet -of_objects $net]] 0
+}
+
+# data nets over the limit, each with the worst slew on it
+proc slow_nets {} {
+  set nets {}
+  foreach violation [slew_violators] {
+    lassign $violation name slew
+    if {[sta::is_clock [sta::find_pin $name]]} {
+      continue
+    }
+    set net [net_of $name]
+    if {$net eq "" || [[sta::sta_to_db_net $net] isDoNotTouch]} {
+      continue
+    }
+    set name [get_full_name $net]
+    if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+      dict set nets $name $slew
+    }
+  }
+  return $nets
+}
+
+# The driver takes the first stronger cell that brings its net under the
+# target without pushing a net at its inputs over the limit. Where none
+# does, it keeps its own cell and the net is buffered.
+proc resize_driver {net target limit} {
+  set driver [lindex [get_pins -quiet -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} {
+    return 0
+  }
+  set cell [get_cells -of_objects $driver]
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
+  set sink [dict exists $::sinks [$inst getName]]
+  set own [get_property $cell ref_name]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    set input [get_nets -quiet -of_objects $pin]
+    if {$input ne ""} {
+      lappend inputs $input
+    }
+  }
+  foreach size [stronger $own $sink] {
+    replace_cell [get_full_name $cell] $size
+    if {[net_slew $net] > $target} {
+      continue
+    }
+    set upstream 0.0
+    foreach input $inputs {
+      set upstream [expr {max($upstream, [net_slew $input])}]
+    }
+    if {$upstream <= $limit} {
+      return 1
+    }
+  }
+  replace_cell [get_full_name $cell] $own
+  return 0
+}
+
+# 1. transition
+set setup_start [setup_figures]
+set limit [sta::max_slew_check_limit]
+set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+puts [format "eco: transition limit %.1f ps, repaired to %.1f ps" $limit $target]
+set resized 0
+set buffered 0
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [slow_nets]
+  if {![dict size $nets]} {
+    break
+  }
+  set left {}
+  dict for {name slew} $nets {
+    set net [get_nets $name]
+    if {[resize_driver $net $target $limit]} {
+      incr resized
+    } else {
+      lappend left $name
+    }
+  }
+  puts "eco: transition round $round: [dict size $nets] nets, [expr {[dict size $nets] - [llength $left]}] mended by a size"
+
+  # Repair buffers the rest, one net at a time. A port held by case
+  # analysis, such as test_mode in functional mode, is freed while its net
+  # is buffered. So are frozen loads: test_mode enters the clock gates at
+  # SE, which the tree does not pass through.
+  legalize
+  foreach name $left {
+    set net [get_nets $name]
+    set db_net [sta::sta_to_db_net $net]
+    set cases {}
+    foreach bterm [$db_net getBTerms] {
+      set port [get_ports [$bterm getName]]
+      set value [sta::pin_case_logic_value [sta::find_pin [get_full_name $port]]]
+      if {$value in {0 1}} {
+        unset_case_analysis $port
+        lappend cases $port $value
+      }
+    }
+    set held {}
+    foreach iterm [$db_net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+      }
+    }
+    set driver [$db_net getFirstOutput]
+    set sink_driver ""
+    if {$driver ne "NULL" && [dict exists $sinks [[$driver getInst] getName]]} {
+      set sink_driver [$driver getInst]
+      $sink_driver setDoNotTouch 1
+    }
+    set before [added_cells]
+    rsz::repair_net_cmd $net 0 $::env(ECO_SLEW_MARGIN) 0
+    incr buffered [expr {[added_cells] - $before}]
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
+    if {$sink_driver ne ""} {
+      $sink_driver setDoNotTouch 0
+    }
+    foreach {port value} $cases {
+      set_case_analysis $value $port
+    }
+  }
+  legalize
+}
+puts "eco: transition: $resized drivers resized, $buffered buffers added"
+summary slew
+guard_setup transition $setup_start
+write_db $build/1_slew.odb
+elapsed transition
+
+# 2. hold
+# The cells of a failing path take a slower threshold voltage first, from
+# the endpoint back, where the setup slack through them stays positive at
+# every corner. A swap keeps the cell's outline and pins, so its wires
+# stay as they are. Hold buffers at the sinks take what is left.
+set setup_start [setup_figures]
+set hold_margin $::env(ECO_HOLD_MARGIN)
+
+proc slower {name} {
+  if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $name -> base flavour]} {
+    return {}
+  }
+  set own [lindex [get_lib_cells */$name] 0]
+  set found {}
+  foreach other [dict get {SL {L R} L {R} R {}} $flavour] {
+    set cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_$other] 0]
+    if {$cell ne "" && ![dont_use [get_name $cell]] && [sta::equiv_cells $own $cell]} {
+      lappend found [get_name $cell]
+    }
+  }
+  return $found
+}
+
+# A swap stands if the endpoint gains, the setup slack at the cell's own
+# pins stays positive, its nets stay under the target transition, and setup
+# at SS loses nothing anywhere. The last test catches clock pins whose load
+# changes and the nets that feed the cell.
+proc swap_for_hold {cell endpoint target} {
+  global sinks
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst isDoNotTouch]} {
+    return 0
+  }
+  set sink [dict exists $sinks [$inst getName]]
+  set own [get_property $cell ref_name]
+  set pins [get_pins -of_objects $cell]
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set before [get_property $endpoint slack_min]
+  set setup_before [setup_figures]
+  foreach other [slower $own] {
+    if {$sink && [pin_shapes [$inst getMaster]] ne [pin_shapes [[ord::get_db] findMaster $other]]} {
+      continue
+    }
+    replace_cell [get_full_name $cell] $other
+    set setup [tcl::mathfunc::min 1e30 {*}[lmap pin $pins {get_property $pin slack_max}]]
+    set slew [tcl::mathfunc::max 0 {*}[lmap pin $outputs {net_slew [get_nets -of_objects $pin]}]]
+    if {$setup >= 0 && $slew <= $target && [get_property $endpoint slack_min] > $before} {
+      lassign $setup_before wns tns count
+      lassign [setup_figures] now_wns now_tns now_count
+      if {$now_wns >= $wns && $now_tns >= $tns - 0.001 && $now_count <= $count} {
+        return 1
+      }
+    }
+  }
+  replace_cell [get_full_name $cell] $own
+  return 0
+}
+
+# The paths are read out first, since a swap discards the timer's paths.
+set swapped 0
+set paths {}
+foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  set cells {}
+  foreach point [lreverse [get_property $end points]] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+      lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+  }
+  lappend paths [list [get_full_name [get_property $end endpoint]] $cells]
+}
+puts "eco: [llength $paths] endpoints under $hold_margin ps of hold slack"
+foreach path $paths {
+  lassign $path endpoint cells
+  set endpoint [sta::find_pin $endpoint]
+  foreach cell $cells {
+    if {[get_property $endpoint slack_min] >= $hold_margin} {
+      break
+    }
+    incr swapped [swap_for_hold [get_cells $cell] $endpoint $target]
+  }
+}
+puts "eco: hold: $swapped cells swapped to a slower threshold voltage"
+summary swap
+guard_setup "hold swaps" $setup_start
+
+# Hold buffers within what the transition step left of the added-cell
+# budget. repair_timing refuses a buffer that would fail setup. Arrivals
+# are found afresh first, for the lag after register swaps.
+set budget [expr {$added_limit - [added_cells]}]
+set percent [expr {100.0 * $budget / [llength [$block getInsts]]}]
+puts [format "eco: hold buffers: at most %d, %.2f%% of the instances" $budget $percent]
+sta::arrivals_invalid
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent
+legalize
+
+# No clock sink may have changed its outline or pins.
+dict for {name master} $sinks {
+  set now [[$block findInst $name] getMaster]
+  if {$now ne $master && [pin_shapes $now] ne [pin_shapes $master]} {
+    error "eco: clock sink $name changed from [$master getName] to [$now getName]"
+  }
+}
+summary hold
+guard_setup hold $setup_start
+write_db $build/2_hold.odb
+elapsed hold
+
+# 3. what changed, and the wires it leaves behind
+set changes [open $reports/changes.tsv w]
+puts $changes "instance\tchange\tfrom\tto\tmoved (um)"
+set counts {added 0 resized 0 swapped 0 moved 0}
+set hold_buffers 0
+set hold_area 0.0
+set touched {}
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  set changed 0
+  if {![dict exists $start $name]} {
+    puts $changes "$name\tadded\t\t[$master getName]\t"
+    dict incr counts added
+    if {[regexp {^hold\d+$} $name]} {
+      incr hold_buffers
+      set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+    set changed 1
+  } else {
+    lassign [dict get $start $name] old x y orient
+    lassign [$inst getLocation] now_x now_y
+    set distance [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]
+    if {$old ne $master} {
+      set kind [expr {[$old getWidth] == [$master getWidth] ? "swapped" : "resized"}]
+      puts $changes "$name\t$kind\t[$old getName]\t[$master getName]\t$distance"
+      dict incr counts $kind
+      if {[pin_shapes $old] ne [pin_shapes $master]} {
+        set changed 1
+      }
+    } elseif {$distance > 0 || $orient ne [$inst getOrient]} {
+      puts $changes "$name\tmoved\t[$old getName]\t[$master getName]\t$distance"
+    }
+    if {$distance > 0 || $orient ne [$inst getOrient]} {
+      dict incr counts moved
+      set changed 1
+    }
+  }
+  if {$changed} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
+close $changes
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+puts [format "eco: cells: %d added (%.2f%% of A0's %d), %d resized, %d swapped, %d moved" \
+  [dict get $counts added] [expr {100.0 * [dict get $counts added] / $a0_cells}] $a0_cells \
+  [dict get $counts resized] [dict get $counts swapped] [dict get $counts moved]]
+puts [format "eco: hold buffers added: %d, %.2f um2 of %.1f um2 of cells" $hold_buffers $hold_area $cell_area]
+
+# Wires of every net whose pins moved or changed go, and the incremental
+# global route gives those nets new guides.
+set destroyed 0
+set file [open $reports/touched_nets.txt w]
+dict for {name net} $touched {
+  puts $file $name
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+close $file
+puts "eco: [dict size $touched] nets touched, $destroyed wires destroyed"
+foreach clock_net $clock_nets {
+  if {[dict exists $touched [[sta::sta_to_db_net $clock_net] getName]]} {
+    error "eco: clock net [get_full_name $clock_net] would be rerouted"
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# The freeze is this session's own and does not go into the database.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+write_db $build/3_place.odb
+
+# The router works from a DEF of this database, with the guides of the
+# nets left to route beside it.
+write_def $build/3_place.def
+set file [open $build/3_place.guides w]
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" || ![llength [$net getGuides]]} {
+    continue
+  }
+  puts $file [$net getName]
+  puts $file "("
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+  }
+  puts $file ")"
+}
+close $file
+elapsed place
