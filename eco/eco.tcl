@@ -30,9 +30,17 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Nets that the change touches are estimated from placement. Every other
-# net keeps its extracted parasitics.
+# Nets that the change touches are estimated from placement. Repair
+# estimates every net at a cell that changed, wires kept or not, so A0's
+# extraction is read again before each count: every net still in it takes
+# its extracted wires, and only new nets keep their estimates. A net that
+# lost loads to a buffer keeps its old wires, which overstates its load.
 est::set_parasitics_src placement
+proc refresh_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_START).spef
+  }
+}
 elapsed load
 
 set block [ord::get_db_block]
@@ -317,7 +325,11 @@ set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 puts [format "eco: transition limit %.1f ps, repaired to %.1f ps" $limit $target]
 set resized 0
 set buffered 0
-for {set round 1} {$round <= 3} {incr round} {
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
+  if {$round > 1} {
+    refresh_parasitics
+  }
   set nets [slow_nets]
   if {![dict size $nets]} {
     break
@@ -380,6 +392,9 @@ for {set round 1} {$round <= 3} {incr round} {
   legalize
 }
 puts "eco: transition: $resized drivers resized, $buffered buffers added"
+if {$round > $rounds} {
+  refresh_parasitics
+}
 summary slew
 guard_setup transition $setup_start
 write_db $build/1_slew.odb
@@ -443,43 +458,54 @@ proc swap_for_hold {cell endpoint target} {
   return 0
 }
 
-# The paths are read out first, since a swap discards the timer's paths.
+# Each pass swaps, buffers what is left and reads the extraction again,
+# until no endpoint misses hold. The paths are read out first, since a
+# swap discards the timer's paths.
 set swapped 0
-set paths {}
-foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $hold_margin] {
-  set cells {}
-  foreach point [lreverse [get_property $end points]] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
-      lappend cells [get_full_name [get_cells -of_objects $pin]]
+set passes 3
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $hold_margin] {
+    set cells {}
+    foreach point [lreverse [get_property $end points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output" && ![get_property $pin is_port]} {
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+    lappend paths [list [get_full_name [get_property $end endpoint]] $cells]
+  }
+  puts "eco: hold pass $pass: [llength $paths] endpoints under $hold_margin ps of hold slack"
+  foreach path $paths {
+    lassign $path endpoint cells
+    set endpoint [sta::find_pin $endpoint]
+    foreach cell $cells {
+      if {[get_property $endpoint slack_min] >= $hold_margin} {
+        break
+      }
+      incr swapped [swap_for_hold [get_cells $cell] $endpoint $target]
     }
   }
-  lappend paths [list [get_full_name [get_property $end endpoint]] $cells]
-}
-puts "eco: [llength $paths] endpoints under $hold_margin ps of hold slack"
-foreach path $paths {
-  lassign $path endpoint cells
-  set endpoint [sta::find_pin $endpoint]
-  foreach cell $cells {
-    if {[get_property $endpoint slack_min] >= $hold_margin} {
-      break
-    }
-    incr swapped [swap_for_hold [get_cells $cell] $endpoint $target]
+  guard_setup "hold swaps" $setup_start
+
+  # Hold buffers within what is left of the added-cell budget. repair_timing
+  # refuses a buffer that would fail setup. Arrivals are found afresh
+  # first, for the lag after register swaps.
+  set budget [expr {$added_limit - [added_cells]}]
+  set percent [expr {100.0 * $budget / [llength [$block getInsts]]}]
+  puts [format "eco: hold buffers: at most %d, %.2f%% of the instances" $budget $percent]
+  if {$budget > 0} {
+    sta::arrivals_invalid
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent
+    legalize
+  }
+  refresh_parasitics
+  if {![llength [find_timing_paths -path_delay min -group_path_count 1 -slack_max 0]]} {
+    break
   }
 }
 puts "eco: hold: $swapped cells swapped to a slower threshold voltage"
-summary swap
-guard_setup "hold swaps" $setup_start
-
-# Hold buffers within what the transition step left of the added-cell
-# budget. repair_timing refuses a buffer that would fail setup. Arrivals
-# are found afresh first, for the lag after register swaps.
-set budget [expr {$added_limit - [added_cells]}]
-set percent [expr {100.0 * $budget / [llength [$block getInsts]]}]
-puts [format "eco: hold buffers: at most %d, %.2f%% of the instances" $budget $percent]
-sta::arrivals_invalid
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent
-legalize
 
 # No clock sink may have changed its outline or pins.
 dict for {name master} $sinks {
