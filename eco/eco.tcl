@@ -30,15 +30,20 @@ foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Nets that the change touches are estimated from placement. Repair
+# Nets that the change rewires are estimated from placement. Repair
 # estimates every net at a cell that changed, wires kept or not, so A0's
-# extraction is read again before each count: every net still in it takes
-# its extracted wires, and only new nets keep their estimates. A net that
-# lost loads to a buffer keeps its old wires, which overstates its load.
+# extraction is read again before each count and only the rewired nets
+# are estimated once more.
 est::set_parasitics_src placement
 proc refresh_parasitics {} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_START).spef
+  }
+  foreach net [rewired_nets] {
+    set net [sta::find_net [$net getName]]
+    if {$net ne "NULL" && $net ne ""} {
+      est::estimate_parasitic_net $net
+    }
   }
 }
 elapsed load
@@ -201,6 +206,30 @@ proc pin_shapes {master} {
     }
   }
   lsort $shapes
+}
+
+# Nets whose wires will change: those of new cells, of moved cells and of
+# cells whose pins changed
+proc rewired_nets {} {
+  global block start
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name]} {
+      lassign [dict get $start $name] master x y orient
+      if {[list {*}[$inst getLocation] [$inst getOrient]] eq [list $x $y $orient]
+          && ($master eq [$inst getMaster] || [pin_shapes $master] eq [pin_shapes [$inst getMaster]])} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict values $nets
 }
 
 # drive strengths of one cell, in one threshold voltage
@@ -525,12 +554,10 @@ puts $changes "instance\tchange\tfrom\tto\tmoved (um)"
 set counts {added 0 resized 0 swapped 0 moved 0}
 set hold_buffers 0
 set hold_area 0.0
-set touched {}
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
-  set changed 0
   if {![dict exists $start $name]} {
     puts $changes "$name\tadded\t\t[$master getName]\t"
     dict incr counts added
@@ -538,33 +565,21 @@ foreach inst [$block getInsts] {
       incr hold_buffers
       set hold_area [expr {$hold_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
-    set changed 1
-  } else {
-    lassign [dict get $start $name] old x y orient
-    lassign [$inst getLocation] now_x now_y
-    set distance [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]
-    if {$old ne $master} {
-      set kind [expr {[$old getWidth] == [$master getWidth] ? "swapped" : "resized"}]
-      puts $changes "$name\t$kind\t[$old getName]\t[$master getName]\t$distance"
-      dict incr counts $kind
-      if {[pin_shapes $old] ne [pin_shapes $master]} {
-        set changed 1
-      }
-    } elseif {$distance > 0 || $orient ne [$inst getOrient]} {
-      puts $changes "$name\tmoved\t[$old getName]\t[$master getName]\t$distance"
-    }
-    if {$distance > 0 || $orient ne [$inst getOrient]} {
-      dict incr counts moved
-      set changed 1
-    }
+    continue
   }
-  if {$changed} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
+  lassign [dict get $start $name] old x y orient
+  lassign [$inst getLocation] now_x now_y
+  set distance [expr {(abs($now_x - $x) + abs($now_y - $y)) / double($dbu)}]
+  set moved [expr {$distance > 0 || $orient ne [$inst getOrient]}]
+  if {$old ne $master} {
+    set kind [expr {[$old getWidth] == [$master getWidth] ? "swapped" : "resized"}]
+    puts $changes "$name\t$kind\t[$old getName]\t[$master getName]\t$distance"
+    dict incr counts $kind
+  } elseif {$moved} {
+    puts $changes "$name\tmoved\t[$old getName]\t[$master getName]\t$distance"
+  }
+  if {$moved} {
+    dict incr counts moved
   }
 }
 close $changes
@@ -582,6 +597,10 @@ puts [format "eco: hold buffers added: %d, %.2f um2 of %.1f um2 of cells" $hold_
 
 # Wires of every net whose pins moved or changed go, and the incremental
 # global route gives those nets new guides.
+set touched {}
+foreach net [rewired_nets] {
+  dict set touched [$net getName] $net
+}
 set destroyed 0
 set file [open $reports/touched_nets.txt w]
 dict for {name net} $touched {
