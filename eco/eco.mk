@@ -90,3 +90,27 @@ $(ECO_BUILD)/compare.txt: $(ECO_BUILD)/5_final.odb eco/measure.tcl eco/procs.tcl
 
 eco-compare: $(ECO_BUILD)/compare.txt
 
+# B0's own targets: A0's, with hold buffers under 10% of the cell area,
+# from scripts/check_targets.tcl; and the added cells under 3% of A0's,
+# which signoff/gau_b0.toml holds as a goal.
+ECO_TARGETS_SETTINGS = flow/config.mk scripts/targets.mk eco/targets.mk
+ECO_TARGETS_BUILD = $(ECO_BUILD)/targets
+ECO_TARGETS_TESTS = $(ECO_TARGETS_BUILD)/tests
+ECO_CHECK_TARGETS = SDC_FILE=$(abspath constraints/gau_func_b0.sdc) $(call CHECK_TARGETS,$(1),$(2),$(3))
+
+eco-targets: $(ECO_BUILD)/5_final.odb
+	@mkdir -p $(ECO_TARGETS_BUILD)
+	set -o pipefail; $(call ECO_CHECK_TARGETS,$<,$(ECO_TARGETS_SETTINGS),$(ECO_TARGETS_BUILD)) 2>&1 \
+	  | tee $(ECO_TARGETS_BUILD)/check_targets.log
+
+# Both must fail: the hold buffers against a limit tightened to 1%, and the
+# goal on a database that has buffers added past 3% of its cells.
+eco-targets-bad: $(ECO_BUILD)/5_final.odb
+	@mkdir -p $(ECO_TARGETS_TESTS)
+	! $(call ECO_CHECK_TARGETS,$<,$(ECO_TARGETS_SETTINGS) tests/cases/b0_tight_targets.mk,$(ECO_TARGETS_TESTS)/tight) \
+	  > $(ECO_TARGETS_TESTS)/tight_targets.log 2>&1
+	grep "FAIL hold buffers take" $(ECO_TARGETS_TESTS)/tight_targets.log
+	$(call CASE,$<,$(ECO_TARGETS_TESTS)/extra_buffers.odb,tests/cases/b0_extra_buffers.tcl) > $(ECO_TARGETS_TESTS)/extra_buffers.log 2>&1
+	signoff run signoff/gau_b0.toml --only size,frozen,goals -D b0=$(ECO_TARGETS_TESTS)/extra_buffers -j 4 \
+	  --out build/signoff/gau_b0.extra_buffers > $(ECO_TARGETS_TESTS)/extra_buffers_signoff.log 2>&1 || true
+	python3 eco/expect_item.py build/signoff/gau_b0.extra_buffers/report.json goals b0_added_cells_pct

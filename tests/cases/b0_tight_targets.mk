@@ -1,0 +1,1 @@
+export HOLD_BUFFER_AREA_PCT = 1
