@@ -63,6 +63,8 @@ include flow/Makefile
 include scripts/scan.mk
 include scripts/xcheck.mk
 include scripts/targets.mk
+include eco/eco.mk
+include flow/views.mk
 
 OWN_CHECKS = scan-shift scan-shift-bad scan-shift-reset-bad reset-xcheck reset-xcheck-bad check-targets check-targets-bad
 
