@@ -17,7 +17,7 @@ export ECO_ROUTE_ITERATIONS = 20
 
 ECO_ENV = CORNERS='$(ECO_CORNERS)' ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) \
   ECO_SDC=$(abspath constraints/gau_func_b0.sdc)
-ECO_SOURCES = eco/eco.tcl eco/procs.tcl flow/open.tcl constraints/gau_func_b0.sdc constraints/gau_func.sdc
+ECO_SOURCES = eco/eco.tcl eco/procs.tcl flow/open.tcl flow/wire_rc.tcl constraints/gau_func_b0.sdc constraints/gau_func.sdc
 
 define eco_stage
 	@mkdir -p $(ECO_BUILD)/logs
@@ -37,14 +37,26 @@ eco-gds: $(ECO_BUILD)/5_final.gds
 $(ECO_BUILD)/3_place.odb $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides: $(ECO_START).odb $(ECO_START).spef $(ECO_SOURCES)
 	$(call eco_stage,eco,$(ECO_OPENROAD))
 
-# Untouched nets keep their wiring as FIXED while the router runs, and
-# take ROUTED again after it.
-$(ECO_BUILD)/3_place.held.def: $(ECO_BUILD)/3_place.def
-	sed '/^NETS /,/^END NETS/ s/+ ROUTED /+ FIXED /' $< > $@
+# The nets left to route are routed window by window, each window in a
+# scratch database of its own, and their wiring is copied into the block's
+# DEF before the next window starts from it.
+ECO_ROUTE_BUILD = $(ECO_BUILD)/route
 
-$(ECO_BUILD)/4_route.def: $(ECO_BUILD)/3_place.held.def $(ECO_BUILD)/3_place.guides eco/route.tcl
-	$(call eco_stage,route,$(ECO_OPENROAD))
-	sed '/^NETS /,/^END NETS/ s/+ FIXED /+ ROUTED /' $(ECO_BUILD)/4_route.held.def > $@
+$(ECO_BUILD)/4_route.def: $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides eco/route.tcl eco/route_plan.py eco/splice.py
+	@mkdir -p $(ECO_BUILD)/logs
+	rm -rf $(ECO_ROUTE_BUILD)
+	python3 eco/route_plan.py $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides $(ECO_ROUTE_BUILD)
+	cp $(ECO_BUILD)/3_place.def $(ECO_ROUTE_BUILD)/block.def
+	set -o pipefail; while read index x1 y1 x2 y2 step count; do \
+	  ROUTE_DEF=$(ECO_ROUTE_BUILD)/block.def ROUTE_GUIDES=$(ECO_ROUTE_BUILD)/window$$index.guides \
+	  ROUTE_WINDOW="$$x1 $$y1 $$x2 $$y2 $$step" ROUTE_OUT=$(ECO_ROUTE_BUILD)/window$$index.def \
+	    env time -f "route window $$index: %e s, %M kB" $(ECO_OPENROAD) eco/route.tcl < /dev/null 2>&1 \
+	    | tee $(ECO_BUILD)/logs/route_window$$index.log \
+	  && python3 eco/splice.py $(ECO_ROUTE_BUILD)/block.def $(ECO_ROUTE_BUILD)/window$$index.def \
+	    $(ECO_ROUTE_BUILD)/window$$index.guides $(ECO_ROUTE_BUILD)/block.next.def \
+	  && mv $(ECO_ROUTE_BUILD)/block.next.def $(ECO_ROUTE_BUILD)/block.def || exit 1; \
+	done < $(ECO_ROUTE_BUILD)/windows.txt
+	mv $(ECO_ROUTE_BUILD)/block.def $@
 
 $(ECO_BUILD)/5_final.odb: $(ECO_BUILD)/4_route.def eco/finish.tcl
 	$(call eco_stage,finish,$(ECO_OPENROAD))

@@ -2,6 +2,7 @@ foreach lef $::env(STAGE_LEFS) {
   read_lef $lef
 }
 read_def $::env(ECO_BUILD)/4_route.def
+check_antennas
 write_db $::env(ECO_BUILD)/4_route.odb
 
 # A database read from DEF has neither A0's supply connections nor any

@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Splits the nets left to route into windows of the die, each small enough for one router session."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def read_guides(path):
+    nets = {}
+    lines = Path(path).read_text().splitlines()
+    index = 0
+    while index < len(lines):
+        name = lines[index].strip()
+        if not name:
+            index += 1
+            continue
+        if lines[index + 1] != "(":
+            sys.exit(f"route_plan: {path} line {index + 2}: '(' expected")
+        boxes = []
+        index += 2
+        while lines[index] != ")":
+            x1, y1, x2, y2, layer = lines[index].split()
+            boxes.append((int(x1), int(y1), int(x2), int(y2), layer))
+            index += 1
+        nets[name] = boxes
+        index += 1
+    return nets
+
+
+def read_grid(path):
+    die = grid = None
+    with open(path) as def_file:
+        for line in def_file:
+            found = re.match(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", line)
+            if found:
+                die = tuple(int(value) for value in found.groups())
+            found = re.match(r"GCELLGRID X (\d+) DO (\d+) STEP (\d+)", line)
+            if found:
+                grid = int(found.group(3))
+            if line.startswith("COMPONENTS"):
+                break
+    if die is None or grid is None:
+        sys.exit(f"route_plan: {path} gives no die area or gcell grid")
+    return die, grid
+
+
+# Windows of a quarter of the die, overlapping by half, then halves of it.
+# The router's memory follows the area it sweeps.
+def windows(die, step):
+    x_low, y_low, x_high, y_high = die
+    width = x_high - x_low
+    height = y_high - y_low
+
+    def snap(x1, y1, x2, y2):
+        x1 = x_low + (x1 - x_low) // step * step
+        y1 = y_low + (y1 - y_low) // step * step
+        x2 = min(x_high, x_low + -(-(x2 - x_low) // step) * step)
+        y2 = min(y_high, y_low + -(-(y2 - y_low) // step) * step)
+        return (x1, y1, x2, y2)
+
+    found = []
+    for column in range(3):
+        for row in range(3):
+            x1 = x_low + column * width // 4
+            y1 = y_low + row * height // 4
+            found.append(snap(x1, y1, x1 + width // 2, y1 + height // 2))
+    for row in range(3):
+        y1 = y_low + row * height // 4
+        found.append(snap(x_low, y1, x_high, y1 + height // 2))
+    for column in range(3):
+        x1 = x_low + column * width // 4
+        found.append(snap(x1, y_low, x1 + width // 2, y_high))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", help="the DEF that the router reads")
+    parser.add_argument("guides", help="guides of the nets left to route")
+    parser.add_argument("out", help="folder for the windows and their guides")
+    parser.add_argument("--margin", type=float, default=3.0, help="um kept between a net and its window's edge")
+    args = parser.parse_args()
+
+    die, step = read_grid(args.def_file)
+    nets = read_guides(args.guides)
+    margin = int(args.margin * 1000)
+    boxes = windows(die, step)
+    chosen = {}
+    left = []
+    for name, guides in nets.items():
+        x1 = min(guide[0] for guide in guides) - margin
+        y1 = min(guide[1] for guide in guides) - margin
+        x2 = max(guide[2] for guide in guides) + margin
+        y2 = max(guide[3] for guide in guides) + margin
+        for index, box in enumerate(boxes):
+            if (x1 >= box[0] or box[0] == die[0]) and (y1 >= box[1] or box[1] == die[1]) \
+                    and (x2 <= box[2] or box[2] == die[2]) and (y2 <= box[3] or box[3] == die[3]):
+                chosen.setdefault(index, []).append(name)
+                break
+        else:
+            left.append(name)
+
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    with open(out / "windows.txt", "w") as plan:
+        for index in sorted(chosen):
+            box = boxes[index]
+            with open(out / f"window{index}.guides", "w") as guide_file:
+                for name in chosen[index]:
+                    guide_file.write(f"{name}\n(\n")
+                    for guide in nets[name]:
+                        guide_file.write(" ".join(str(value) for value in guide) + "\n")
+                    guide_file.write(")\n")
+            plan.write(f"{index} {box[0]} {box[1]} {box[2]} {box[3]} {step} {len(chosen[index])}\n")
+            print(f"route_plan: window {index} ({box[0] / 1000:.2f} {box[1] / 1000:.2f}) "
+                  f"({box[2] / 1000:.2f} {box[3] / 1000:.2f}) um: {len(chosen[index])} nets")
+    if left:
+        (out / "left.txt").write_text("\n".join(left) + "\n")
+        sys.exit(f"route_plan: {len(left)} nets fit in no window, listed in {out / 'left.txt'}")
+
+
+if __name__ == "__main__":
+    main()
