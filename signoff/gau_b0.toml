@@ -3,12 +3,13 @@ design = "design.json"
 patience = 4
 
 [vars]
+a0 = "build/flow/6_final"
 b0 = "build/eco/5_final"
 
 # A0's final netlist stands as the synthesized one, so that equivalence
 # proves B0 against A0, scan chains included.
 [files]
-synth = "build/flow/6_final.v"
+synth = "$a0.v"
 odb = "$b0.odb"
 gds = "$b0.gds"
 
@@ -76,7 +77,7 @@ workload = "test=workload"
 
 # The late change is a timing ECO on A0's routed database.
 [frozen]
-start = "build/flow/6_final.odb"
+start = "$a0.odb"
 keep = ["logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "B0 may only resize, move and add buffers: the function, the clock tree and the pins stay those of A0, whose floorplan and package are shared"
 
