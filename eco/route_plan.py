@@ -46,33 +46,36 @@ def read_grid(path):
     return die, grid
 
 
-# Windows of a quarter of the die, overlapping by half, then halves of it.
-# The router's memory follows the area it sweeps.
+# Windows of a quarter of the die, overlapping by half. The router's memory
+# follows the area that it sweeps.
 def windows(die, step):
     x_low, y_low, x_high, y_high = die
     width = x_high - x_low
     height = y_high - y_low
-
-    def snap(x1, y1, x2, y2):
-        x1 = x_low + (x1 - x_low) // step * step
-        y1 = y_low + (y1 - y_low) // step * step
-        x2 = min(x_high, x_low + -(-(x2 - x_low) // step) * step)
-        y2 = min(y_high, y_low + -(-(y2 - y_low) // step) * step)
-        return (x1, y1, x2, y2)
-
     found = []
     for column in range(3):
         for row in range(3):
             x1 = x_low + column * width // 4
             y1 = y_low + row * height // 4
-            found.append(snap(x1, y1, x1 + width // 2, y1 + height // 2))
-    for row in range(3):
-        y1 = y_low + row * height // 4
-        found.append(snap(x_low, y1, x_high, y1 + height // 2))
-    for column in range(3):
-        x1 = x_low + column * width // 4
-        found.append(snap(x1, y_low, x1 + width // 2, y_high))
+            found.append(snap((x1, y1, x1 + width // 2, y1 + height // 2), die, step))
     return found
+
+
+def snap(box, die, step):
+    x1, y1, x2, y2 = box
+    x_low, y_low, x_high, y_high = die
+    return (max(x_low, x_low + (x1 - x_low) // step * step),
+            max(y_low, y_low + (y1 - y_low) // step * step),
+            min(x_high, x_low + -(-(x2 - x_low) // step) * step),
+            min(y_high, y_low + -(-(y2 - y_low) // step) * step))
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
+def union(first, second):
+    return (min(first[0], second[0]), min(first[1], second[1]), max(first[2], second[2]), max(first[3], second[3]))
 
 
 def main():
@@ -100,7 +103,25 @@ def main():
                 chosen.setdefault(index, []).append(name)
                 break
         else:
-            left.append(name)
+            left.append((name, snap((x1, y1, x2, y2), die, step)))
+
+    # Longer nets share windows of their own, each no larger than a
+    # quarter window.
+    limit = area(boxes[0])
+    clusters = []
+    for name, box in sorted(left, key=lambda entry: -area(entry[1])):
+        for cluster in clusters:
+            if area(union(cluster[0], box)) <= limit:
+                cluster[0] = union(cluster[0], box)
+                cluster[1].append(name)
+                break
+        else:
+            if area(box) > limit:
+                sys.exit(f"route_plan: net {name} spans more than a quarter of the die")
+            clusters.append([box, [name]])
+    for box, names in clusters:
+        chosen[len(boxes)] = names
+        boxes.append(box)
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -116,9 +137,6 @@ def main():
             plan.write(f"{index} {box[0]} {box[1]} {box[2]} {box[3]} {step} {len(chosen[index])}\n")
             print(f"route_plan: window {index} ({box[0] / 1000:.2f} {box[1] / 1000:.2f}) "
                   f"({box[2] / 1000:.2f} {box[3] / 1000:.2f}) um: {len(chosen[index])} nets")
-    if left:
-        (out / "left.txt").write_text("\n".join(left) + "\n")
-        sys.exit(f"route_plan: {len(left)} nets fit in no window, listed in {out / 'left.txt'}")
 
 
 if __name__ == "__main__":
