@@ -13,7 +13,9 @@ export FF_LIB_FILES = $(call cell_libs,FF) $(ADDITIONAL_LIBS)
 export ECO_SLEW_MARGIN = 10
 export ECO_HOLD_MARGIN = 3
 export ECO_ADDED_PCT = 3
-export ECO_ROUTE_ITERATIONS = 20
+# The router's stubborn-tile passes, from its fifth iteration on, took a
+# window from 6 to 13 GB, so it stops after its fourth.
+export ECO_ROUTE_ITERATIONS = 4
 
 ECO_ENV = CORNERS='$(ECO_CORNERS)' ECO_START=$(ECO_START) ECO_BUILD=$(ECO_BUILD) \
   ECO_SDC=$(abspath constraints/gau_func_b0.sdc)
@@ -56,6 +58,7 @@ $(ECO_BUILD)/4_route.def: $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides e
 	    $(ECO_ROUTE_BUILD)/window$$index.guides $(ECO_ROUTE_BUILD)/block.next.def \
 	  && mv $(ECO_ROUTE_BUILD)/block.next.def $(ECO_ROUTE_BUILD)/block.def || exit 1; \
 	done < $(ECO_ROUTE_BUILD)/windows.txt
+	grep -h "violations left" $(ECO_BUILD)/logs/route_window*.log
 	mv $(ECO_ROUTE_BUILD)/block.def $@
 
 $(ECO_BUILD)/5_final.odb: $(ECO_BUILD)/4_route.def eco/finish.tcl

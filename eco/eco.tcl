@@ -208,11 +208,10 @@ proc pin_shapes {master} {
   lsort $shapes
 }
 
-# Nets whose wires will change: those of new cells, of moved cells and of
-# cells whose pins changed
-proc rewired_nets {} {
+# cells that are new, moved or have other pins than at the start
+proc changed_cells {} {
   global block start
-  set nets {}
+  set cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start $name]} {
@@ -222,6 +221,15 @@ proc rewired_nets {} {
         continue
       }
     }
+    lappend cells $inst
+  }
+  return $cells
+}
+
+# nets whose wires will change: those of the changed cells
+proc rewired_nets {} {
+  set nets {}
+  foreach inst [changed_cells] {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -601,6 +609,77 @@ set touched {}
 foreach net [rewired_nets] {
   dict set touched [$net getName] $net
 }
+
+# A wire of another net on M1, V1 or M2 across a changed cell can block
+# the access to its pins, which the router cannot mend while that wire is
+# held (seven shorts on M2 in the first window of the first run). Such
+# nets are routed again too, clock nets aside.
+set bin 5000
+set cell_boxes {}
+foreach inst [changed_cells] {
+  set box [$inst getBBox]
+  set entry [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend cell_boxes $bx,$by $entry
+    }
+  }
+}
+proc crosses {net} {
+  global bin cell_boxes
+  set paths [odb::dbWirePathItr]
+  $paths begin [$net getWire]
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] ne "M1"} {
+          continue
+        }
+      } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+        continue
+      }
+      lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+      foreach key [lsort -unique [list [expr {$x1 / $bin}],[expr {$y1 / $bin}] [expr {$x2 / $bin}],[expr {$y2 / $bin}] \
+          [expr {$x1 / $bin}],[expr {$y2 / $bin}] [expr {$x2 / $bin}],[expr {$y1 / $bin}]]] {
+        if {![dict exists $cell_boxes $key]} {
+          continue
+        }
+        foreach entry [dict get $cell_boxes $key] {
+          lassign $entry box_x1 box_y1 box_x2 box_y2 inst
+          if {$x2 >= $box_x1 && $x1 <= $box_x2 && $y2 >= $box_y1 && $y1 <= $box_y2} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+set clock_db_nets {}
+foreach clock_net $clock_nets {
+  dict set clock_db_nets [[sta::sta_to_db_net $clock_net] getName] 1
+}
+set crossing 0
+set crossing_clock 0
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [dict exists $touched [$net getName]] || ![crosses $net]} {
+    continue
+  }
+  if {[dict exists $clock_db_nets [$net getName]]} {
+    incr crossing_clock
+    continue
+  }
+  dict set touched [$net getName] $net
+  incr crossing
+}
+puts "eco: $crossing nets cross a changed cell and are routed again, $crossing_clock clock nets that do are kept"
 set destroyed 0
 set file [open $reports/touched_nets.txt w]
 dict for {name net} $touched {

@@ -114,4 +114,5 @@ dict for {name value} $routed {
 if {$open} {
   error "eco: $open nets of the window are not routed"
 }
+puts "eco: [drt::detailed_route_num_drvs] violations left in the window, listed in $::env(ROUTE_OUT).drc.rpt"
 write_def $::env(ROUTE_OUT)
