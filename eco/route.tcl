@@ -1,5 +1,5 @@
 # One window of the ECO's route, in a scratch database that route_plan.py
-# sized. The router sweeps its whole die with every wired net loaded, which
+# sized. Its nets are routed afresh, wired or not. The router sweeps its whole die with every wired net loaded, which
 # on this block took over 13 GB for some hundred nets, even with the kept
 # wires held as below. Here the die is cut down to the window: cells
 # wholly outside it go, and every wired net is held, its shapes inside the
@@ -81,10 +81,15 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
+  set wire [$net getWire]
+  if {[dict exists $routed [$net getName]]} {
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  } elseif {$wire ne "NULL"} {
     hold_net $net
     incr held
-  } elseif {![dict exists $routed [$net getName]]} {
+  } else {
     $net setSpecial
     incr others
   }

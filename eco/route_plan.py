@@ -84,12 +84,17 @@ def main():
     parser.add_argument("guides", help="guides of the nets left to route")
     parser.add_argument("out", help="folder for the windows and their guides")
     parser.add_argument("--margin", type=float, default=3.0, help="um kept between a net and its window's edge")
+    parser.add_argument("--only", help="file of the nets to plan, one a line; the others are left out")
+    parser.add_argument("--own", action="store_true", help="a window of its own for every net")
     args = parser.parse_args()
 
     die, step = read_grid(args.def_file)
     nets = read_guides(args.guides)
+    if args.only:
+        wanted = set(Path(args.only).read_text().split())
+        nets = {name: guides for name, guides in nets.items() if name in wanted}
     margin = int(args.margin * 1000)
-    boxes = windows(die, step)
+    boxes = [] if args.own else windows(die, step)
     chosen = {}
     left = []
     for name, guides in nets.items():
@@ -107,11 +112,11 @@ def main():
 
     # Longer nets share windows of their own, each no larger than a
     # quarter window.
-    limit = area(boxes[0])
+    limit = area(windows(die, step)[0])
     clusters = []
     for name, box in sorted(left, key=lambda entry: -area(entry[1])):
         for cluster in clusters:
-            if area(union(cluster[0], box)) <= limit:
+            if not args.own and area(union(cluster[0], box)) <= limit:
                 cluster[0] = union(cluster[0], box)
                 cluster[1].append(name)
                 break
