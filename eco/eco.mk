@@ -43,21 +43,25 @@ $(ECO_BUILD)/3_place.odb $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides: $
 # scratch database of its own, and their wiring is copied into the block's
 # DEF before the next window starts from it. The nets of any violation left
 # are then routed again, each in a window of its own with the router's
-# whole run, which in so small a window stays within a few GB.
+# whole run, which in so small a window stays within a few GB. Where a kept
+# wire still stands in the way, its net is routed again with them.
 ECO_ROUTE_BUILD = $(ECO_BUILD)/route
 
 # plan folder, iterations
 define eco_route_windows
 	set -o pipefail; while read index x1 y1 x2 y2 step count; do \
-	  ROUTE_DEF=$(ECO_ROUTE_BUILD)/block.def ROUTE_GUIDES=$(1)/window$$index.guides \
+	  release=$(1)/window$$index.release; [ -f $$release ] || release=; \
+	  cat $(1)/window$$index.guides $$release > $(1)/window$$index.names; \
+	  ROUTE_DEF=$(ECO_ROUTE_BUILD)/block.def ROUTE_GUIDES=$(1)/window$$index.guides ROUTE_RELEASE=$$release \
 	  ROUTE_WINDOW="$$x1 $$y1 $$x2 $$y2 $$step" ROUTE_OUT=$(1)/window$$index.def ECO_ROUTE_ITERATIONS=$(2) \
 	    env time -f "route window $$index: %e s, %M kB" $(ECO_OPENROAD) eco/route.tcl < /dev/null 2>&1 \
 	    | tee $(1)/window$$index.log \
 	  && python3 eco/splice.py $(ECO_ROUTE_BUILD)/block.def $(1)/window$$index.def \
-	    $(1)/window$$index.guides $(ECO_ROUTE_BUILD)/block.next.def \
+	    $(1)/window$$index.names $(ECO_ROUTE_BUILD)/block.next.def \
 	  && mv $(ECO_ROUTE_BUILD)/block.next.def $(ECO_ROUTE_BUILD)/block.def || exit 1; \
 	done < $(1)/windows.txt
 	grep -hs "violations left" $(1)/window*.log || true
+	cat $(1)/*.drc.rpt 2>/dev/null | sed -n 's/^\tsrcs: //p' > $(1)/left.txt
 endef
 
 $(ECO_BUILD)/4_route.def: $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides eco/route.tcl eco/route_plan.py eco/splice.py
@@ -65,11 +69,13 @@ $(ECO_BUILD)/4_route.def: $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides e
 	python3 eco/route_plan.py $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides $(ECO_ROUTE_BUILD)/windows
 	cp $(ECO_BUILD)/3_place.def $(ECO_ROUTE_BUILD)/block.def
 	$(call eco_route_windows,$(ECO_ROUTE_BUILD)/windows,$(ECO_ROUTE_ITERATIONS))
-	sed -n 's/^\tsrcs: //p' $(ECO_ROUTE_BUILD)/windows/*.drc.rpt | tr ' ' '\n' | sed -n 's/^net://p' \
-	  | sort -u > $(ECO_ROUTE_BUILD)/again.txt
+	tr ' ' '\n' < $(ECO_ROUTE_BUILD)/windows/left.txt | sed -n 's/^net://p' | sort -u > $(ECO_ROUTE_BUILD)/again.txt
 	python3 eco/route_plan.py $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides $(ECO_ROUTE_BUILD)/again \
 	  --only $(ECO_ROUTE_BUILD)/again.txt --own
 	$(call eco_route_windows,$(ECO_ROUTE_BUILD)/again,20)
+	python3 eco/route_plan.py $(ECO_BUILD)/3_place.def $(ECO_BUILD)/3_place.guides $(ECO_ROUTE_BUILD)/release \
+	  --pairs $(ECO_ROUTE_BUILD)/again/left.txt
+	$(call eco_route_windows,$(ECO_ROUTE_BUILD)/release,20)
 	mv $(ECO_ROUTE_BUILD)/block.def $@
 
 $(ECO_BUILD)/5_final.odb: $(ECO_BUILD)/4_route.def eco/finish.tcl

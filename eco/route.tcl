@@ -28,6 +28,57 @@ foreach line $lines {
   }
 }
 
+# Held nets that a violation left in the way of a routed net are routed
+# again too, with guides made from their own wires, and the window grows
+# to take them in. Clock nets stay as they are.
+set released {}
+if {[info exists ::env(ROUTE_RELEASE)] && $::env(ROUTE_RELEASE) ne ""} {
+  set file [open $::env(ROUTE_RELEASE)]
+  set names [split [string trim [read $file]] "\n"]
+  close $file
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      puts "eco: $name is not released"
+      continue
+    }
+    set guides {}
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $item]} {
+        set shape [$item cget -shape]
+        set box [list [expr {[$shape xMin] / $step * $step}] [expr {[$shape yMin] / $step * $step}] \
+          [expr {([$shape xMax] + $step - 1) / $step * $step}] [expr {([$shape yMax] + $step - 1) / $step * $step}]]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+          set layers [list [$shape getTechLayer]]
+        }
+        foreach layer $layers {
+          dict set guides [list $layer {*}$box] 1
+        }
+        lassign $box box_x1 box_y1 box_x2 box_y2
+        set x1 [expr {max(0, min($x1, $box_x1 - 3 * $step))}]
+        set y1 [expr {max(0, min($y1, $box_y1 - 3 * $step))}]
+        set x2 [expr {min([[$block getDieArea] xMax], max($x2, $box_x2 + 3 * $step))}]
+        set y2 [expr {min([[$block getDieArea] yMax], max($y2, $box_y2 + 3 * $step))}]
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+    dict set routed $name 1
+    dict set released $name [dict keys $guides]
+  }
+  set window [odb::new_Rect $x1 $y1 $x2 $y2]
+  set near [list [expr {$x1 - 1000}] [expr {$y1 - 1000}] [expr {$x2 + 1000}] [expr {$y2 + 1000}]]
+}
+
 # cells
 set removed 0
 foreach inst [$block getInsts] {
@@ -101,11 +152,18 @@ set grid [$block getGCellGrid]
 $grid resetGrid
 $grid addGridPatternX $x1 [expr {($x2 - $x1 + $step - 1) / $step}] $step
 $grid addGridPatternY $y1 [expr {($y2 - $y1 + $step - 1) / $step}] $step
-puts [format "eco: window (%.2f %.2f) (%.2f %.2f) um: %d nets to route, %d held, %d of other windows, %d cells outside" \
+puts [format "eco: window (%.2f %.2f) (%.2f %.2f) um: %d nets to route, %d of them released, %d held, %d of other windows, %d cells outside" \
   [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}] [expr {$x2 / 1000.0}] [expr {$y2 / 1000.0}] \
-  [dict size $routed] $held $others $removed]
+  [dict size $routed] [dict size $released] $held $others $removed]
 
 read_guides $::env(ROUTE_GUIDES)
+dict for {name guides} $released {
+  set net [$block findNet $name]
+  foreach guide $guides {
+    lassign $guide layer gx1 gy1 gx2 gy2
+    odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx1 $gy1 $gx2 $gy2] 0
+  }
+}
 detailed_route -output_drc $::env(ROUTE_OUT).drc.rpt -drc_report_iter_step 10 \
   -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) -verbose 1
 

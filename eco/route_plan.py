@@ -86,18 +86,48 @@ def main():
     parser.add_argument("--margin", type=float, default=3.0, help="um kept between a net and its window's edge")
     parser.add_argument("--only", help="file of the nets to plan, one a line; the others are left out")
     parser.add_argument("--own", action="store_true", help="a window of its own for every net")
+    parser.add_argument("--pairs", help="sources of the violations left, as the router reports them; "
+                        "the other nets of each are released in the routed net's window")
     args = parser.parse_args()
 
     die, step = read_grid(args.def_file)
     nets = read_guides(args.guides)
+    releases = {}
+    groups = []
+    if args.pairs:
+        for line in Path(args.pairs).read_text().splitlines():
+            names = [word[4:] for word in line.split() if word.startswith("net:")]
+            routed = {name for name in names if name in nets}
+            if not routed:
+                continue
+            others = {name for name in names if name not in nets and name not in ("VDD", "VSS")}
+            joined = [group for group in groups if group[0] & routed]
+            for group in joined:
+                groups.remove(group)
+                routed |= group[0]
+                others |= group[1]
+            groups.append((routed, others))
+        nets = {name: guides for group in groups for name, guides in nets.items() if name in group[0]}
     if args.only:
         wanted = set(Path(args.only).read_text().split())
         nets = {name: guides for name, guides in nets.items() if name in wanted}
     margin = int(args.margin * 1000)
-    boxes = [] if args.own else windows(die, step)
+    boxes = [] if args.own or args.pairs else windows(die, step)
     chosen = {}
     left = []
-    for name, guides in nets.items():
+
+    # the nets of one violation share a window, with the nets they release
+    for routed, others in groups:
+        box = None
+        for name in routed:
+            guides = nets[name]
+            own = (min(guide[0] for guide in guides) - margin, min(guide[1] for guide in guides) - margin,
+                   max(guide[2] for guide in guides) + margin, max(guide[3] for guide in guides) + margin)
+            box = own if box is None else union(box, own)
+        chosen[len(boxes)] = sorted(routed)
+        releases[len(boxes)] = others
+        boxes.append(snap(box, die, step))
+    for name, guides in ({} if args.pairs else nets).items():
         x1 = min(guide[0] for guide in guides) - margin
         y1 = min(guide[1] for guide in guides) - margin
         x2 = max(guide[2] for guide in guides) + margin
@@ -139,6 +169,9 @@ def main():
                     for guide in nets[name]:
                         guide_file.write(" ".join(str(value) for value in guide) + "\n")
                     guide_file.write(")\n")
+            released = sorted(releases.get(index, set()))
+            if released:
+                (out / f"window{index}.release").write_text("\n".join(released) + "\n")
             plan.write(f"{index} {box[0]} {box[1]} {box[2]} {box[3]} {step} {len(chosen[index])}\n")
             print(f"route_plan: window {index} ({box[0] / 1000:.2f} {box[1] / 1000:.2f}) "
                   f"({box[2] / 1000:.2f} {box[3] / 1000:.2f}) um: {len(chosen[index])} nets")
