@@ -5,7 +5,7 @@ set die [$block getDieArea]
 
 # Each signal pin with its edge, layer and the position of its centre
 # along that edge, in um from the south-west corner, edge by edge in
-# order of position. This is the table of the integration manual.
+# order of position, as handed to integration.
 set rows {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
