@@ -14,8 +14,8 @@ clock tree, taps and repair buffers.
 A0 is signed off. Sign-off run 3 built it from an empty build folder to
 GDS, `signoff run` ended SIGNOFF PASS in both modes at SS, TT and FF with
 the lock compared, and the project's own checks passed, each failing on
-its bad input. The B0 ECO, the hand-off views and the integration manual
-are still open (see Open work).
+its bad input. The B0 ECO, the hand-off views, the integration manual and
+the release are still open (see Open work).
 
 ## Documents
 
@@ -33,7 +33,8 @@ run 3: A0 from an empty build folder"): `make flow-route THREADS=10` from
 commit 66a5f07 in a clone with an empty build folder, then
 `make signoff THREADS=10 RECORD=1` at commit 81f99a7, which kept the
 stages up to detailed routing by the content of their inputs. Later
-commits do not change the RTL, the constraints or the A0 flow's stages.
+commits do not change A0's RTL, constraints or flow stages; they add B0's
+files and the records.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -161,7 +162,23 @@ in the GDS.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- B0_OPEN_LINE
+- B0, the late change (10 ps of hold uncertainty, 110 ps of max
+  transition): its constraints (constraints/gau_func_b0.sdc and
+  gau_shift_b0.sdc), its sign-off configuration (signoff/gau_b0.toml, which
+  `signoff validate` accepts and which has not been run), its own targets
+  (`make eco-targets`, `eco-targets-bad`), the ECO stage (eco/, targets in
+  eco/eco.mk) and the hand-off view targets (flow/views.mk, `make views`)
+  are in the repository. The ECO has run only to its routing step, on route
+  run 5's database as routed, before A0's last repair: under B0's
+  constraints A0 there had 2,038 data pins over 110 ps and hold -4.6 ps at
+  FF; after the transition and hold steps no pin was over and hold was
+  +3.0 ps at FF, with 193 cells added, 89 resized and 114 swapped in
+  threshold voltage; its window-by-window routing still left markers.
+  Every clock net of that database is under 110 ps at every corner (worst
+  60.0 ps at SS, 50.9 at TT, 47.8 at FF), so the frozen tree needs no
+  change. Not done: the ECO on sign-off run 3's database, B0's GDS,
+  sign-off and equivalence, the views, the integration manual, the B0
+  change summary and release 1.0.
 - CI time: a clean clone of commit 81f99a7, run under `env -i` with an
   empty HOME and `THREADS=2` beside a 10-thread detailed route and a
   4-thread ECO, passed `.ci/run` in 35 min 17 s. An idle machine on 8
