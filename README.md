@@ -104,7 +104,11 @@ It then checks the placed database for unconstrained endpoints,
 constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
-fail. `.ci/run` calls it and prints each step's time.
+fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
+18f4d0c (later commits change a comment and documents only), run under
+`env -i` with an empty HOME and `THREADS=8` beside a 4-thread ECO route,
+passed `.ci/run` in 19 min 10 s; flow synthesis (5.3 min) and repair
+(6.9 min) take the most.
 
 CI's global placement is not timing-driven (`PLACE_TIMING_DRIVEN=0`), so
 CI checks the constraints, legality, supplies, floorplan and scan chains of
@@ -179,10 +183,6 @@ in the GDS.
   change. Not done: the ECO on sign-off run 3's database, B0's GDS,
   sign-off and equivalence, the views, the integration manual, the B0
   change summary and release 1.0.
-- CI time: a clean clone of commit 81f99a7, run under `env -i` with an
-  empty HOME and `THREADS=2` beside a 10-thread detailed route and a
-  4-thread ECO, passed `.ci/run` in 35 min 17 s. An idle machine on 8
-  threads has not been measured; the aim is 20 minutes.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
