@@ -167,6 +167,11 @@ clock gate, whose clock arrives 51 ps ahead of the capturing register's (abridge
       0.0053    0.2316   library hold time
               0.0004   slack (MET)
 
+At the other corners the worst paths have room: hold at SS (+16.2 ps) is
+worst from feed_b_desc[63] through its input buffer and one AO221 into
+fifo_b.head_data[63], and setup at FF (+207.4 ps) from scan_en into
+registers.channel[21].channel_len[6].
+
 Own checks
 ----------
 
