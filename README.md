@@ -177,7 +177,15 @@ in the GDS.
   constraints A0 there had 2,038 data pins over 110 ps and hold -4.6 ps at
   FF; after the transition and hold steps no pin was over and hold was
   +3.0 ps at FF, with 193 cells added, 89 resized and 114 swapped in
-  threshold voltage; its window-by-window routing still left markers.
+  threshold voltage; its window-by-window routing then rerouted 930 nets. `signoff run
+  signoff/gau_b0.toml` on that result ended SIGNOFF FAIL: equivalence to
+  A0's netlist, the frozen logic, tree, pins and outline, LVS and gate-level
+  simulation passed, and it failed on 85, 30 and 31 data pins over 110 ps at
+  SS, TT and FF (worst 143.6 ps, on nets rerouted longer than estimated or
+  coupled to rerouted ones), 202 routing and 13 DRC markers beside kept
+  wires that the window router does not check against, and A0's own setup
+  miss of that database (-17.4 ps). `eco-targets-bad` failed on both bad
+  inputs (a 1% hold-buffer limit, buffers past 3% of cells).
   Every clock net of that database is under 110 ps at every corner (worst
   60.0 ps at SS, 50.9 at TT, 47.8 at FF), so the frozen tree needs no
   change. Not done: the ECO on sign-off run 3's database, B0's GDS,
