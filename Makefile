@@ -1,8 +1,9 @@
 SHELL := /bin/bash
 THREADS ?= 8
 SIGNOFF = signoff run signoff/gau.toml -j $(THREADS)
+SIGNOFF_B0 = signoff run signoff/gau_b0.toml -j $(THREADS)
 
-.PHONY: test rtl-checks bench mutants coverage reference model signoff clean
+.PHONY: test rtl-checks bench mutants coverage reference model signoff signoff-a0 signoff-b0 release clean
 .SECONDARY:
 
 # The test command of CI. The RTL checks run beside the flow, so the two
@@ -67,16 +68,31 @@ include eco/eco.mk
 include flow/views.mk
 
 OWN_CHECKS = scan-shift scan-shift-bad scan-shift-reset-bad reset-xcheck reset-xcheck-bad check-targets check-targets-bad
+B0_CHECKS = scan-shift reset-xcheck eco-targets eco-targets-bad
+B0_NETLIST = SCAN_NETLIST=$(ECO_FINAL).v SCAN_BUILD=build/scan_b0 XCHECK_NETLIST=$(ECO_FINAL).v XCHECK_BUILD=build/xcheck_b0
 
-# Sign-off from a clean checkout, outside CI: the flow to GDS, the whole
-# command in both modes, then the project's own checks on the final netlist
-# and database, each also on its bad input. It takes hours.
-# RECORD=1 renews runs/signoff.csv from this run's figures.
-signoff: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/route.png
+# Sign-off from a clean checkout, outside CI: A0's flow to GDS and B0's ECO
+# on it, the whole command on each in both modes, then the project's own
+# checks on each final netlist and database, and once on their bad inputs.
+# A0's sign-off runs while B0's ECO builds. It takes hours. RECORD=1 renews
+# runs/signoff.csv from this run's figures.
+signoff:
 	status=0; \
-	$(SIGNOFF) $(if $(RECORD),--record) --out build/signoff/gau || status=1; \
+	$(MAKE) -k -j2 signoff-a0 signoff-b0 || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	$(MAKE) -k $(B0_CHECKS) $(B0_NETLIST) || status=1; \
 	exit $$status
 
+signoff-a0: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/route.png
+	$(SIGNOFF) $(if $(RECORD),--record) --out build/signoff/gau
+
+signoff-b0: $(ECO_FINAL).gds $(ECO_BUILD)/compare.txt
+	$(SIGNOFF_B0) $(if $(RECORD),--record) --out build/signoff/gau_b0
+
+# the release bars, on the builds of make signoff
+release:
+	$(SIGNOFF) --release --out build/signoff/gau_release
+	$(SIGNOFF_B0) --release --out build/signoff/gau_b0_release
+
 clean:
-	rm -rf build/signoff build/reference build/model build/flow build/ci
+	rm -rf build/signoff build/reference build/model build/flow build/ci build/eco build/views build/scan build/scan_b0 build/xcheck build/xcheck_b0 build/targets

@@ -49,6 +49,10 @@ proc refresh_parasitics {} {
 elapsed load
 
 set block [ord::get_db_block]
+
+# A round of swaps alone changes only threshold voltages: no cell is added,
+# resized or moved, so every wire stays and no routing follows.
+set swaps_only [expr {[info exists ::env(ECO_SWAPS_ONLY)] && $::env(ECO_SWAPS_ONLY) eq "1"}]
 remove_fillers
 global_route -start_incremental
 
@@ -57,15 +61,26 @@ set start {}
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
-set a0_cells 0
+set start_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isCore] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
-    incr a0_cells
+    incr start_cells
   }
 }
-set added_limit [expr {int(ceil($a0_cells * $::env(ECO_ADDED_PCT) / 100.0)) - 1}]
-puts "eco: A0 holds $a0_cells standard cells, fill, taps and endcaps aside; at most $added_limit may be added"
+
+# A later round counts against A0's cells and what the rounds before it
+# added, from the budget that the round before wrote.
+if {$::env(ECO_PREVIOUS) ne ""} {
+  set file [open $::env(ECO_PREVIOUS)/reports/budget.txt]
+  lassign [read $file] a0_cells added_before
+  close $file
+} else {
+  set a0_cells $start_cells
+  set added_before 0
+}
+set added_limit [expr {int(ceil($a0_cells * $::env(ECO_ADDED_PCT) / 100.0)) - 1 - $added_before}]
+puts "eco: A0 holds $a0_cells standard cells, fill, taps and endcaps aside, $added_before added before this round; at most $added_limit more may be added"
 
 # Clock tree frozen: its nets, every cell that drives one and the tree's
 # dummy loads. The registers and macros that it clocks are its sinks: they
@@ -338,7 +353,7 @@ proc resize_driver {net target limit} {
       lappend inputs $input
     }
   }
-  foreach size [stronger $own $sink] {
+  foreach size [stronger $own [expr {$sink || $::swaps_only}]] {
     replace_cell [get_full_name $cell] $size
     if {[net_slew $net] > $target} {
       continue
@@ -354,6 +369,62 @@ proc resize_driver {net target limit} {
   replace_cell [get_full_name $cell] $own
   return 0
 }
+
+# 0. setup
+# Where a path at SS holds less than the margin, its slowest cell that is
+# not yet SLVT takes its SLVT twin, which keeps the outline and pins, so no
+# wire changes. In a later round this mends what the round before lost to
+# its routed wires. The hold step that follows pays for the speed.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+proc faster_twin {inst} {
+  set master [$inst getMaster]
+  if {![regsub {_ASAP7_75t_(R|L)$} [$master getName] {_ASAP7_75t_SL} name]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $name]
+  if {$twin eq "NULL" || [dont_use $name] || [pin_shapes $twin] ne [pin_shapes $master]} {
+    return ""
+  }
+  return $name
+}
+
+set setup_swaps 0
+for {set round 1} {$round <= 20} {incr round} {
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -scenes [lindex $::env(CORNERS) 0] -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {
+    set slowest ""
+    set worst 0.0
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set delay [expr {$arrival - $previous}]
+        if {$delay > $worst && ![$inst isDoNotTouch] && [faster_twin $inst] ne ""} {
+          set worst $delay
+          set slowest $inst
+        }
+      }
+      set previous $arrival
+    }
+    if {$slowest ne ""} {
+      dict set cells [$slowest getName] $slowest
+    }
+  }
+  if {![dict size $cells]} {
+    break
+  }
+  dict for {name inst} $cells {
+    replace_cell $name [faster_twin $inst]
+    incr setup_swaps
+  }
+}
+puts "eco: setup: $setup_swaps cells swapped to SLVT on paths under $setup_margin ps at SS"
+summary setup
+write_db $build/0_setup.odb
+elapsed setup
 
 # 1. transition
 set setup_start [setup_figures]
@@ -386,6 +457,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # analysis, such as test_mode in functional mode, is freed while its net
   # is buffered. So are frozen loads: test_mode enters the clock gates at
   # SE, which the tree does not pass through.
+  if {$swaps_only} {
+    set left {}
+  }
   legalize
   foreach name $left {
     set net [get_nets $name]
@@ -532,7 +606,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   set budget [expr {$added_limit - [added_cells]}]
   set percent [expr {100.0 * $budget / [llength [$block getInsts]]}]
   puts [format "eco: hold buffers: at most %d, %.2f%% of the instances" $budget $percent]
-  if {$budget > 0} {
+  if {$budget > 0 && !$swaps_only} {
     sta::arrivals_invalid
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $percent
     legalize
@@ -598,8 +672,12 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
-puts [format "eco: cells: %d added (%.2f%% of A0's %d), %d resized, %d swapped, %d moved" \
-  [dict get $counts added] [expr {100.0 * [dict get $counts added] / $a0_cells}] $a0_cells \
+set file [open $reports/budget.txt w]
+puts $file "$a0_cells [expr {$added_before + [dict get $counts added]}]"
+close $file
+puts [format "eco: cells: %d added in this round, %d in all (%.2f%% of A0's %d), %d resized, %d swapped, %d moved" \
+  [dict get $counts added] [expr {$added_before + [dict get $counts added]}] \
+  [expr {100.0 * ($added_before + [dict get $counts added]) / $a0_cells}] $a0_cells \
   [dict get $counts resized] [dict get $counts swapped] [dict get $counts moved]]
 puts [format "eco: hold buffers added: %d, %.2f um2 of %.1f um2 of cells" $hold_buffers $hold_area $cell_area]
 
@@ -611,9 +689,8 @@ foreach net [rewired_nets] {
 }
 
 # A wire of another net on M1, V1 or M2 across a changed cell can block
-# the access to its pins, which the router cannot mend while that wire is
-# held (seven shorts on M2 in the first window of the first run). Such
-# nets are routed again too, clock nets aside.
+# the access to its pins (seven shorts on M2 in a first run that held such
+# wires), so those nets are routed again too, clock nets aside.
 set bin 5000
 set cell_boxes {}
 foreach inst [changed_cells] {
@@ -727,22 +804,4 @@ foreach net [$block getNets] {
   $net setDoNotTouch 0
 }
 write_db $build/3_place.odb
-
-# The router works from a DEF of this database, with the guides of the
-# nets left to route beside it.
-write_def $build/3_place.def
-set file [open $build/3_place.guides w]
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" || ![llength [$net getGuides]]} {
-    continue
-  }
-  puts $file [$net getName]
-  puts $file "("
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
-  }
-  puts $file ")"
-}
-close $file
 elapsed place
