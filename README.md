@@ -14,8 +14,13 @@ clock tree, taps and repair buffers.
 A0 is signed off. Sign-off run 3 built it from an empty build folder to
 GDS, `signoff run` ended SIGNOFF PASS in both modes at SS, TT and FF with
 the lock compared, and the project's own checks passed, each failing on
-its bad input. The B0 ECO, the hand-off views, the integration manual and
-the release are still open (see Open work).
+its bad input. B0 is not signed off: ECO run 1 took it to GDS on sign-off run 3's
+database, and `signoff run signoff/gau_b0.toml` there fails only on 88
+data pins over the new 110 ps transition limit at SS (28 at TT and FF);
+setup, hold, equivalence to A0, the frozen logic, tree, pins and outline,
+routing, DRC and LVS pass. Release 1.0 has not been made: it needs one
+`make signoff` from a clean checkout that builds and signs off both
+revisions, which has not been run (see Open work).
 
 ## Documents
 
@@ -24,6 +29,8 @@ the release are still open (see Open work).
 | doc/spec.rst | the specification: behaviour, pipeline and latency, resets, protocol models |
 | doc/interface.rst | ports, lane formats, configuration packets, registers, collisions |
 | doc/design_review.rst | review findings R1 to R23, their fixes and the runs that cover them |
+| doc/integration.rst | the hand-off: placement of the two instances, pin table, clocks and resets, port budgets, supplies, scan, views |
+| doc/b0_change.rst | the B0 change summary: what the ECO changed, timing before and after, what was checked |
 | runs/index.rst | the table of implementation runs and a record of each decisive run |
 
 ## Targets and results
@@ -60,7 +67,7 @@ files and the records.
 | clock insertion delay, SS | at most 450 ps | 361.2 ps registers, 369.9 ps SRAMs | `make check-targets` |
 | pin sides and order | as in the floorplan | all 289 pins | `make check-targets` |
 | scan shift, 16 chains | every chain | 16 of 16, 8,425 flops | `make scan-shift` |
-| control outputs known after reset | every cycle | 836 cycles, none unknown | `make reset-xcheck` |
+| control outputs known after reset | every cycle | 834 cycles, none unknown | `make reset-xcheck` |
 
 The die is fixed at 139.05 x 194.67 um (27,069 um2, a locked goal). The
 final database holds 8,499.3 um2 of standard cells and 5,384.4 um2 of
@@ -71,6 +78,31 @@ macros in a core of 25,645.9 um2, and 544,428 um of wire.
 "Synthesis at 40, 48 and 56 channels"), so 48 channels was the size nearest
 the planned 48,000. The revised merge looks up the channel state for two
 head candidates in each FIFO and brings 48 channels to 53,200 cells.
+
+### B0
+
+B0 adopts 10 ps of hold uncertainty and a 110 ps transition limit (the
+late change) as a timing ECO on A0's routed database. Every figure in this
+table comes from ECO run 1 (run record "ECO run 1: B0 on sign-off run 3's
+database"): `make eco` at commit 8651660 on sign-off run 3's final
+database, then `signoff run signoff/gau_b0.toml -j 11 --record` and B0's
+own checks on its result. That run ended SIGNOFF FAIL with 28 checks passed
+and electrical failed; its row now stands in signoff/pending. B0's change summary is doc/b0_change.rst.
+
+| target | limit | measured | check |
+|---|---|---|---|
+| setup slack, func, SS / TT / FF | not negative | +4.1 / +135.8 / +205.2 ps | `signoff` slack |
+| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +14.8 / +7.8 / +2.9 ps | `signoff` slack |
+| hold slack, shift, SS / TT / FF | not negative | +18.1 / +8.5 / +2.9 ps | `signoff` slack |
+| max transition, data, SS / TT / FF | 110 ps | 88 / 28 / 28 pins over, worst 134.8 ps (A0: 2,038 / 78 / 74) | `signoff` electrical, fails |
+| max transition, clock nets | 110 ps | 59.9 ps at SS | `make eco-compare` |
+| equivalence to A0's final netlist | proved | every output and register | `signoff` equiv |
+| function, clock tree, pins, pin order, outline | frozen | 0 changes each | `signoff` frozen |
+| added cells | under 3% of A0's 58,400 | 193 (0.33%) | `signoff` goals |
+| hold buffers | under 10% of cell area | 1.15% (1,340 buffers) | `make eco-targets` |
+| cells changed | resized, swapped or moved only | 89 resized, 143 swapped in threshold voltage, 30 moved, none removed | `signoff` frozen |
+| routing rules, DRC, LVS | clean | clean (every net routed again; 29,269 wired differently from A0) | `signoff` routing, drc, lvs |
+| scan shift, reset X-check | as A0 | 16 of 16 chains, 834 cycles clean | `make scan-shift`, `reset-xcheck` on B0's netlist |
 
 ## Tools
 
@@ -119,27 +151,37 @@ still sit in the macro halos. Timing-driven placement and the setup repair
 after it run only in `make flow-place`, `make flow-timing` and
 `make signoff`.
 
-`make signoff` runs outside CI and took 4 h 13 min on 10 threads in
-sign-off run 3, 2 h 23 min of it in detailed routing. It builds the flow to GDS (clock tree,
+`make signoff` runs outside CI. It builds A0's flow to GDS (clock tree,
 repair on the tree, global and detailed routing, a last repair on the
-routed database, fill, extraction and stream-out), runs the whole `signoff run signoff/gau.toml`
-in both modes, and then the project's own checks on the final netlist and
-database, each of which must also fail on its bad input. With `RECORD=1`
-the run renews runs/signoff.csv, against which `signoff` compares its main
-figures.
+routed database, fill, extraction and stream-out) and B0's ECO on A0's
+final database (`make eco`), runs the whole `signoff run` of each
+(signoff/gau.toml and signoff/gau_b0.toml) in both modes, A0's beside B0's
+ECO, and then the project's own checks on each final netlist and
+database. The checks below fail on their bad inputs once, on A0, and
+`eco-targets-bad` on B0. With `RECORD=1` the run renews runs/signoff.csv,
+against which `signoff` compares its main figures. A0's part took 4 h
+13 min on 10 threads in sign-off run 3, 2 h 23 min of it in detailed
+routing; B0's ECO took about 2 h 45 min in ECO run 1, 2 h 18 min of it in
+detailed routing on 12 threads at 27.8 GB. The whole target, with B0 in
+it, has not yet been run from a clean checkout. `make release` runs both
+configurations with `--release`, on the builds of `make signoff`.
 
 | target | checks | bad input |
 |---|---|---|
 | `scan-shift` | a marker and a 128-bit pattern through each of the 16 chains, in Icarus, with an assertion that neither reset moves while `scan_en` is high | two chains with swapped scan inputs; a `core_rst_n` pulse in mid-shift (`scan-shift-reset-bad`) |
 | `reset-xcheck` | no control or lane output unknown from reset on, in four-state Icarus | a lane flop without its reset |
 | `check-targets` | utilization, SLVT share, hold-buffer area, clock skew and insertion delay per corner, pin sides and order | swapped feed pins, every cell SLVT, tightened limits, a database without a tree |
+| `eco-targets` | B0: A0's targets with hold buffers under 10% of the cell area | a 1% hold-buffer limit; a copy of B0 with buffers past 3% of A0's cells, on which the added-cell goal fails |
 
 Other targets: `make model` (the two Murphi models, outside CI, about four
 minutes), `make flow-place` (the flow to detailed placement), the stage
 targets `flow-timing`, `flow-cts`, `flow-cts-repair`, `flow-grt`,
 `flow-route`, `flow-route-repair`, `flow-final` and `flow-gds`, and the pictures `flow-picture`
 and `flow-route-picture`. A stage reruns when the content of its inputs
-changes.
+changes. `make eco` builds B0 in build/eco, `make eco-compare` times A0
+and B0 under B0's constraints, one session per mode and corner, and
+`make views` builds the hand-off views of both (doc/integration.rst,
+section Views).
 
 The last repair (flow/route_repair.tcl) only swaps threshold voltage on
 the routed database: drivers of pins over their transition limit, and the
@@ -157,8 +199,8 @@ in the GDS.
   waiting head's behind flag from the last state write, instead of a
   second lookup, saved about 2,800 cells in a trial and has not been
   combined with the port-word wait.
-- Margins: setup at SS passes by 3.1 ps after the last repair and hold at
-  FF by 0.4 ps. B0's 10 ps of hold uncertainty is for its ECO to meet.
+- Margins: A0's setup at SS passes by 3.1 ps after the last repair and
+  hold at FF by 0.4 ps; B0's by 4.1 ps and 2.9 ps.
 - Detailed routing takes 2 h 51 min on 10 threads against the hour aimed
   at. The first iteration is led by M2 end-of-line keep-out at cell pins
   (6,228 of 18,927 markers in route run 5); padding kept through detailed
@@ -166,31 +208,19 @@ in the GDS.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- B0, the late change (10 ps of hold uncertainty, 110 ps of max
-  transition): its constraints (constraints/gau_func_b0.sdc and
-  gau_shift_b0.sdc), its sign-off configuration (signoff/gau_b0.toml, which
-  `signoff validate` accepts and which has not been run), its own targets
-  (`make eco-targets`, `eco-targets-bad`), the ECO stage (eco/, targets in
-  eco/eco.mk) and the hand-off view targets (flow/views.mk, `make views`)
-  are in the repository. The ECO has run only to its routing step, on route
-  run 5's database as routed, before A0's last repair: under B0's
-  constraints A0 there had 2,038 data pins over 110 ps and hold -4.6 ps at
-  FF; after the transition and hold steps no pin was over and hold was
-  +3.0 ps at FF, with 193 cells added, 89 resized and 114 swapped in
-  threshold voltage; its window-by-window routing then rerouted 930 nets. `signoff run
-  signoff/gau_b0.toml` on that result ended SIGNOFF FAIL: equivalence to
-  A0's netlist, the frozen logic, tree, pins and outline, LVS and gate-level
-  simulation passed, and it failed on 85, 30 and 31 data pins over 110 ps at
-  SS, TT and FF (worst 143.6 ps, on nets rerouted longer than estimated or
-  coupled to rerouted ones), 202 routing and 13 DRC markers beside kept
-  wires that the window router does not check against, and A0's own setup
-  miss of that database (-17.4 ps). `eco-targets-bad` failed on both bad
-  inputs (a 1% hold-buffer limit, buffers past 3% of cells).
-  Every clock net of that database is under 110 ps at every corner (worst
-  60.0 ps at SS, 50.9 at TT, 47.8 at FF), so the frozen tree needs no
-  change. Not done: the ECO on sign-off run 3's database, B0's GDS,
-  sign-off and equivalence, the views, the integration manual, the B0
-  change summary and release 1.0.
+- B0 is not signed off: 88, 28 and 28 data pins at SS, TT and FF stay
+  over 110 ps (worst 134.8 ps on `place14602/A`), on 12 nets whose
+  drivers no threshold-voltage swap mends after the first round's route
+  (signoff/pending). Resizing or buffering them needs a third round with
+  another detailed route of every net (2 h 18 min). The first round
+  timed the nets it rewired from placement and the route changed every
+  net's wires, which left 186 pins over at SS before the second round.
+  Routing the ECO's nets among A0's kept wires stopped twice on the
+  router's DRT-1231, and routing them window by window left markers
+  beside the held wires (run record "ECO run 1").
+- Release 1.0 is not made: `make signoff` with B0 in it has not run from
+  a clean checkout, and B0's misses stand. The hand-off views were built
+  from A0's and B0's databases of ECO run 1's build folder.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
