@@ -87,7 +87,8 @@ table comes from ECO run 1 (run record "ECO run 1: B0 on sign-off run 3's
 database"): `make eco` at commit 8651660 on sign-off run 3's final
 database, then `signoff run signoff/gau_b0.toml -j 11 --record` and B0's
 own checks on its result. That run ended SIGNOFF FAIL with 28 checks passed
-and electrical failed; its row now stands in signoff/pending. B0's change summary is doc/b0_change.rst.
+and electrical failed; its row now stands in signoff/pending, under which
+`signoff run --only electrical` reads the check as open. B0's change summary is doc/b0_change.rst.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -218,6 +219,9 @@ in the GDS.
   Routing the ECO's nets among A0's kept wires stopped twice on the
   router's DRT-1231, and routing them window by window left markers
   beside the held wires (run record "ECO run 1").
+- The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
+  in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
+  report. A0's script is left as it is, so that A0 rebuilds unchanged.
 - Release 1.0 is not made: `make signoff` with B0 in it has not run from
   a clean checkout, and B0's misses stand. The hand-off views were built
   from A0's and B0's databases of ECO run 1's build folder.
