@@ -138,10 +138,9 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-18f4d0c (later commits change a comment and documents only), run under
-`env -i` with an empty HOME and `THREADS=8` beside a 4-thread ECO route,
-passed `.ci/run` in 19 min 10 s; flow synthesis (5.3 min) and repair
-(6.9 min) take the most.
+81b8ee3 (later commits change the README only), run under `env -i`
+with an empty HOME and `THREADS=8`, passed `.ci/run` in 29 min 59 s; flow
+synthesis (6.6 min) and repair (13.1 min) take the most.
 
 CI's global placement is not timing-driven (`PLACE_TIMING_DRIVEN=0`), so
 CI checks the constraints, legality, supplies, floorplan and scan chains of
