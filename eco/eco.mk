@@ -17,14 +17,17 @@ export ECO_ADDED_PCT = 3
 
 # Each round repairs from the extraction of the one before: the first from
 # A0's, the second from the first round's routed wires, which the first
-# could only estimate for the nets it rewired. The second round swaps
-# threshold voltages alone, so its wires stay those of the first.
-ECO_ROUNDS = 1 2
+# could only estimate for the nets it rewired, and the third from the
+# second's. The last round swaps threshold voltages alone, so its wires
+# stay those of the round before.
+ECO_ROUNDS = 1 2 3
 ECO_FINAL = $(ECO_BUILD)/$(lastword $(ECO_ROUNDS))/5_final
 ECO_START_1 = $(ECO_START)
 ECO_START_2 = $(ECO_BUILD)/1/5_final
+ECO_START_3 = $(ECO_BUILD)/2/5_final
 ECO_PREVIOUS_2 = $(ECO_BUILD)/1
-ECO_SWAPS_ONLY_2 = 1
+ECO_PREVIOUS_3 = $(ECO_BUILD)/2
+ECO_SWAPS_ONLY_3 = 1
 
 # The router holds every wire of the block in memory, 28 GB at 12 threads.
 ECO_ROUTE_THREADS = 12

@@ -4,7 +4,7 @@ patience = 4
 
 [vars]
 a0 = "build/flow/6_final"
-b0 = "build/eco/2/5_final"
+b0 = "build/eco/3/5_final"
 
 # A0's final netlist stands as the synthesized one, so that equivalence
 # proves B0 against A0, scan chains included.
