@@ -33,6 +33,7 @@ ECO_SWAPS_ONLY_3 = 1
 ECO_ROUTE_THREADS = 12
 
 ECO_SOURCES = eco/eco.tcl eco/procs.tcl flow/open.tcl flow/wire_rc.tcl constraints/gau_func_b0.sdc constraints/gau_func.sdc
+ECO_COMMON = eco/eco.mk flow/config.mk
 
 # round, script, command
 define eco_stage
@@ -51,13 +52,13 @@ eco: $(ECO_FINAL).gds $(ECO_BUILD)/compare.txt
 # each step (1_slew, 2_hold, 3_place with the touched wires removed), the
 # detailed route (4_route), then fill, outputs and extraction (5_final).
 define eco_round
-$(ECO_BUILD)/$(1)/3_place.odb: $(ECO_START_$(1)).odb $(ECO_START_$(1)).spef $(ECO_SOURCES)
+$(ECO_BUILD)/$(1)/3_place.odb: $(ECO_START_$(1)).odb $(ECO_START_$(1)).spef $(call inputs,eco_$(1),$(ECO_SOURCES) $(ECO_COMMON))
 	$$(call eco_stage,$(1),eco,$(ECO_OPENROAD))
 
-$(ECO_BUILD)/$(1)/4_route.odb: $(ECO_BUILD)/$(1)/3_place.odb eco/route.tcl
+$(ECO_BUILD)/$(1)/4_route.odb: $(ECO_BUILD)/$(1)/3_place.odb $(call inputs,eco_route_$(1),eco/route.tcl $(ECO_COMMON))
 	$$(call eco_stage,$(1),route,nice openroad -exit -no_init -threads $(ECO_ROUTE_THREADS))
 
-$(ECO_BUILD)/$(1)/5_final.odb: $(ECO_BUILD)/$(1)/4_route.odb eco/finish.tcl
+$(ECO_BUILD)/$(1)/5_final.odb: $(ECO_BUILD)/$(1)/4_route.odb $(call inputs,eco_finish_$(1),eco/finish.tcl $(ECO_COMMON))
 	$$(call eco_stage,$(1),finish,$(ECO_OPENROAD))
 
 $(ECO_BUILD)/$(1)/5_final.v $(ECO_BUILD)/$(1)/5_final.def $(ECO_BUILD)/$(1)/5_final.spef: $(ECO_BUILD)/$(1)/5_final.odb ;
@@ -98,7 +99,7 @@ eco-measure-a0: $(ECO_START).odb $(ECO_START).spef
 eco-measure-b0: $(ECO_FINAL).odb
 	$(call eco_measure,b0,$(ECO_FINAL))
 
-$(ECO_BUILD)/compare.txt: $(ECO_FINAL).odb eco/measure.tcl eco/procs.tcl eco/compare.py
+$(ECO_BUILD)/compare.txt: $(ECO_FINAL).odb $(call inputs,eco_compare,eco/measure.tcl eco/procs.tcl eco/compare.py $(ECO_COMMON))
 	$(MAKE) eco-measure-a0 eco-measure-b0
 	python3 eco/compare.py $(ECO_BUILD)/measure/a0 $(ECO_BUILD)/measure/b0 | tee $@
 
