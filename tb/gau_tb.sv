@@ -155,6 +155,7 @@ module gau_tb;
   bit [63:0] idle_state = 64'h2545_f491_4f6c_dd1d;
   bit hold_writes = 1'b0;
   logic [63:0] held_writes [$];
+  bit ref_running = 1'b1;
 
   // feed sources
   feed_item_t test_queue [2][$];
@@ -257,11 +258,12 @@ module gau_tb;
     end
   end
 
+  // a stopped clk_ref rests low
   initial begin
     #(1.37);
     forever begin
       #(REF_PERIOD_NS / 2.0);
-      clk_ref = ~clk_ref;
+      if (ref_running || clk_ref) clk_ref = ~clk_ref;
     end
   end
 
@@ -1231,6 +1233,17 @@ module gau_tb;
         fail($sformatf("TICKS moved by %0d over %0d ticks %s", moved, elapsed, when));
     endtask
 
+    static task automatic stop_ref();
+      ref_running = 1'b0;
+      wait (clk_ref == 1'b0);
+    endtask
+
+    static task automatic ref_edges(int count);
+      ref_running = 1'b1;
+      repeat (count) @(posedge clk_ref);
+      stop_ref();
+    endtask
+
     static function automatic bit [9:0] take_tag();
       bit [9:0] tag = next_tag;
       next_tag = next_tag + 10'd37;
@@ -1532,7 +1545,10 @@ module gau_tb;
       int tick_id;
       gap_event_t found;
       bit [31:0] hole;
+      bit [31:0] value;
       bit accepted;
+      int ref_bursts [$] = '{1, 1, 1, 3};
+      int ref_edges_seen;
 
       for (int channel = 0; channel < 6; channel++) short_channel(channel, 32'h1000 * channel, channel == 5 ? 20 : 0);
       settle();
@@ -1642,6 +1658,29 @@ module gau_tb;
       wait_feeds_empty();
       recover(5);
       finish_case("ref_reset");
+
+      // reference release edge by edge
+      #(period_ns * 0.43);
+      ref_rst_n = 1'b0;
+      wait_cycles(40);
+      stop_ref();
+      wait_cycles(8);
+      read_register(GLOBAL_CHANNEL, REG_TICKS, ticks_held);
+      #(period_ns * 0.4);
+      ref_rst_n = 1'b1;
+      ref_edges_seen = 0;
+      foreach (ref_bursts[index]) begin
+        ref_edges(ref_bursts[index]);
+        ref_edges_seen += ref_bursts[index];
+        wait_cycles(8);
+        read_register(GLOBAL_CHANNEL, REG_TICKS, value);
+        if (value[15:0] - ticks_held[15:0] != 16'(ref_edges_seen > 2 ? ref_edges_seen - 2 : 0))
+          fail($sformatf("TICKS moved by %0d over the first %0d clk_ref edges after ref_rst_n rose, the first two release the reset",
+                         value[15:0] - ticks_held[15:0], ref_edges_seen));
+      end
+      ref_running = 1'b1;
+      check_tick_rate("after the reference reset left in single edges");
+      finish_case("ref_release_edges");
     endtask
 
     // A/B fill
