@@ -2013,6 +2013,8 @@ module gau_tb;
       int from;
       int gap_from;
       gap_event_t found;
+      int bank_channels [$];
+      bit [31:0] bank_base [64];
 
       for (int channel = 12; channel < 20; channel++) short_channel(channel, 32'h0100_0000 * channel + 1000, 0);
       settle();
@@ -2173,6 +2175,37 @@ module gau_tb;
         expected_cause[18] = 0;
         finish_case($sformatf("out_of_window_%0d_%s", distance, with_held ? "held" : "empty"));
       end
+
+      // same words in every reorder bank
+      for (int bank = 0; bank < num_channels / 8; bank++) bank_channels.push_back(8 * bank + 3);
+      foreach (bank_channels[index]) short_channel(bank_channels[index], 32'h0100_0000 * bank_channels[index] + 32'h200, 0);
+      settle();
+      from = delivered_log.size();
+      foreach (bank_channels[index]) begin
+        bank_base[bank_channels[index]] = exp_seq[bank_channels[index]];
+        expected_cause[bank_channels[index]] = -1;
+      end
+
+      // each slot takes the banks in another order, so that every bank has words that another bank writes after it
+      for (int slot = 1; slot < 16; slot++)
+        for (int turn = 0; turn < bank_channels.size(); turn++) begin
+          int channel = bank_channels[(slot + turn) % bank_channels.size()];
+          push(0, channel_descriptor(channel, bank_base[channel] + slot));
+        end
+      wait_feeds_empty();
+      wait_cycles(20);
+      foreach (bank_channels[index]) expect_register(bank_channels[index], REG_STATUS, 32'hfffe_0001, 32'hffff_00ff);
+
+      foreach (bank_channels[index]) push(1, channel_descriptor(bank_channels[index], bank_base[bank_channels[index]]));
+      settle();
+      foreach (bank_channels[index]) begin
+        int channel = bank_channels[index];
+        numbers.delete();
+        for (int number = 0; number < 16; number++) numbers.push_back(bank_base[channel] + number);
+        expect_deliveries(channel, from, numbers);
+        expected_cause[channel] = 0;
+      end
+      finish_case("every_bank_same_words");
     endtask
 
     // stale bitmap and snapshot reports
