@@ -11,7 +11,9 @@ database unchanged.
 Every figure here comes from ECO run 1 (runs, record "ECO run 1: B0 on
 sign-off run 3's database"): the ECO of commit 8651660 on A0's final
 database of sign-off run 3, with 4 threads for repair and 12 for
-detailed routing.
+detailed routing. The ECO has changed since in its routing and in its
+number of rounds, as described below, and that version has not yet run
+to the end on the block.
 
 What B0 keeps
 -------------
@@ -105,7 +107,7 @@ No clock net is near the limit, so B0 needs no change to A0's tree.
 The ECO
 -------
 
-``make eco`` runs two rounds on the start database, ``ECO_START``
+``make eco`` runs three rounds on the start database, ``ECO_START``
 (build/flow/6_final by default), and saves a database after each step.
 A round (eco/eco.tcl) reads B0's constraints with the extraction of the
 database before it, at SS, TT and FF in one session, and then:
@@ -129,9 +131,13 @@ database before it, at SS, TT and FF in one session, and then:
    across a changed cell, clock nets aside. The incremental global route
    gives those nets new guides, with every other wire set aside while it
    runs.
-#. Routing (eco/route.tcl, 4_route.odb). Every signal net is routed again
-   in detail from its guides, A0's for the nets that the change left
-   alone.
+#. Routing (eco/route.tcl, 4_route.odb). The nets without wires are
+   routed in detail from their guides among A0's wires, which stay. The
+   router reads A0's access points from the database, and every cell
+   that the change added, resized, swapped or moved takes those of an
+   unchanged cell of its class (master, orientation and offset to the
+   tracks of its pin layers). A kept wire is ripped up only where a
+   marker is.
 #. Fill, outputs and extraction (eco/finish.tcl, 5_final), then the GDS.
 
 Setup at SS is read after each repair step, and a step that makes the
@@ -141,24 +147,35 @@ change rewires are estimated from placement.
 
 The first round works from A0's extraction. The second works from the
 first round's, so it sees the routed wires of the nets that the first
-could only estimate, and it swaps threshold voltages alone: no cell is
-added, resized or moved, no wire changes and its routing step has nothing
-to do.
+could only estimate, and repairs them in the same way. The third works
+from the second's and swaps threshold voltages alone: no cell is added,
+resized or moved, no wire changes and its routing step has nothing to
+do.
 
-Routing every net again from its guides is the third way that was tried.
-The first, on an earlier A0 database, routed the ECO's nets window by
-window with every other wire held as special wiring, which the router
-checks for spacing but not for the end-of-line and corner rules, and left
-202 routing and 13 DRC markers beside held wires. The second kept A0's
-wires and let the router route the ECO's nets among them on the whole
-block. Where it ripped up a kept net to make room, it stopped with
-DRT-1231 at a pin of a cell that the ECO had not touched
-(``seqwin.state_hole_start[3][16]``, pin SE, after the first iteration,
-25 minutes in, and with that net's wires removed,
-``registers.channel[0].channel_base[3]``, pin SI, in the third iteration,
-74 minutes in). Added cells change the base layers, so every mask of B0 is
-new in any case, and a net routed afresh is timed from its own
-extraction in the second round.
+ECO run 1 had two rounds, the second of swaps alone, and routed every
+signal net of the first round again from its guides, A0's for the nets
+that the change left alone. That was the third way that was tried. The
+first, on an earlier A0 database, routed the ECO's nets window by window
+with every other wire held as special wiring, which the router checks
+for spacing but not for the end-of-line and corner rules, and left 202
+routing and 13 DRC markers beside held wires. The second kept A0's wires
+and let the router route the ECO's nets among them on the whole block,
+with access points found afresh. Where it ripped up a kept net to make
+room, it stopped with DRT-1231 at a pin of a cell that the ECO had not
+touched (``seqwin.state_hole_start[3][16]``, pin SE, after the first
+iteration, 25 minutes in, and with that net's wires removed,
+``registers.channel[0].channel_base[3]``, pin SI, in the third
+iteration, 74 minutes in). The router raises DRT-1231 when a wire ends
+on a pin inside the routed window but none of the pin's access points
+lies there. A fresh pin access analysis takes a class's access points
+from its first cell, and after the change the first cell of some classes
+differs from A0's, so a kept wire can end on a point that is no longer
+an access point. Reading A0's access points back, as the ECO now does,
+keeps every kept wire on one of them. Routing every net afresh left no
+marker, but it changed the wires of every net, and 186 pins on 33 nets
+came out over 110 ps at SS before the second round.
+
+Run times of ECO run 1:
 
 .. list-table::
    :header-rows: 1
@@ -327,8 +344,11 @@ Not checked
 -----------
 
 - B0 does not meet its transition limit and is not signed off. The
-  twelve nets left need resizing or buffering, and so a third round with
-  another detailed route of every net, which has not been run.
+  twelve nets left need resizing or buffering. The ECO's present form
+  (three rounds, routing among A0's wires with A0's access points) has
+  run on the block only to its first round's placement step; its routing
+  was tried on the flow's small example design, where the rerouted nets
+  reached 0 markers and 3 of 407 kept wires changed.
 - B0 was built in a clone that held a copy of sign-off run 3's flow
   outputs, not by one ``make signoff`` from a clean checkout, and its
   first round's repair and route sessions were started by hand (run

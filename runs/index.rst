@@ -188,6 +188,14 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 13,905
+   * - :doc:`signoff_4_new_machine` (sign-off run 4)
+     - empty build folder to GDS on a new machine, SIGNOFF PASS, figures of sign-off run 3 repeated
+     - 3.1
+     - 0
+     - 0.4
+     - 0
+     - 0
+     - 14,000
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3

@@ -14,7 +14,9 @@ clock tree, taps and repair buffers.
 A0 is signed off. Sign-off run 3 built it from an empty build folder to
 GDS, `signoff run` ended SIGNOFF PASS in both modes at SS, TT and FF with
 the lock compared, and the project's own checks passed, each failing on
-its bad input. B0 is not signed off: ECO run 1 took it to GDS on sign-off run 3's
+its bad input. Sign-off run 4 built it again from an empty build folder
+on a new build machine at commit 6f4cdc1's flow and repeated every
+recorded figure with SIGNOFF PASS (its own checks were not run). B0 is not signed off: ECO run 1 took it to GDS on sign-off run 3's
 database, and `signoff run signoff/gau_b0.toml` there fails only on 88
 data pins over the new 110 ps transition limit at SS (28 at TT and FF);
 setup, hold, equivalence to A0, the frozen logic, tree, pins and outline,
@@ -138,9 +140,11 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-81b8ee3 (later commits change the README only), run under `env -i`
-with an empty HOME and `THREADS=8`, passed `.ci/run` in 29 min 59 s; flow
-synthesis (6.6 min) and repair (13.1 min) take the most.
+6f4cdc1 (later commits change documents, records and signoff/pending),
+run under `env -i` with an empty HOME and `THREADS=4` beside a
+10-thread detailed route, passed `.ci/run` in 27 min 20 s; flow
+synthesis (6.6 min) and repair (10.9 min) take the most. An earlier
+trial of commit 81b8ee3 on 8 threads took 29 min 59 s.
 
 CI's global placement is not timing-driven (`PLACE_TIMING_DRIVEN=0`), so
 CI checks the constraints, legality, supplies, floorplan and scan chains of
@@ -217,7 +221,14 @@ in the GDS.
   net's wires, which left 186 pins over at SS before the second round.
   Routing the ECO's nets among A0's kept wires stopped twice on the
   router's DRT-1231, and routing them window by window left markers
-  beside the held wires (run record "ECO run 1").
+  beside the held wires (run record "ECO run 1"). The ECO now routes
+  among A0's wires with A0's access points read from the database, which
+  removes the cause of DRT-1231 found in the router's source, and has
+  three rounds, the second repairing (resizing and buffering too) from
+  the first's routed wires and the third swapping threshold voltages
+  only. This form has run on the block only to the first round's
+  placement step (sign-off run 4's build); its routing was tried on the
+  flow's small example design only. B0's figures above are ECO run 1's.
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
   in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
   report. A0's script is left as it is, so that A0 rebuilds unchanged.
@@ -227,11 +238,20 @@ in the GDS.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
-- Mutants drawn with a second seed (not the one CI uses) are caught 27 of
-  30 and 20 of 20. Three survive: a lost reset of the tagger's lane valid
-  (P4 is reset at the next edge, so the pins cannot show it), the first
-  stage of the `clk_ref` reset synchronizer, and reorder bank 5's chip
-  enable stuck high. None has a test yet.
+- Mutants drawn with a second seed (not the one CI uses) are caught 29 of
+  30 and 20 of 20 at commit 6f4cdc1 (`signoff run --only mutants --seed
+  2`), after two bench cases written for two survivors: the resets run
+  now releases `ref_rst_n` edge by edge with `clk_ref` stopped and checks
+  that `TICKS` holds over the two release edges (the `clk_ref` reset
+  synchronizer's first stage), and the window run holds the same slot
+  words in one channel of every reorder bank (reorder bank 5's chip
+  enable stuck high). One survives and has no test: a lost reset of the
+  tagger's lane valid. With `test_mode` low a reset spans at least two
+  `clk_core` edges, P2 is idle after the first and the lane valid takes
+  that idle kind at the second, where everything it feeds is reset, so by
+  reasoning (not by proof) no port shows it in functional mode. The new
+  cases passed gate-level simulation on the synthesized and the final
+  netlist in sign-off run 4.
 - The specification leaves open whether the merge issues one more surplus
   drain in the cycle in which the last drain of a run commits; the RTL does
   not, and the bench accepts either.
