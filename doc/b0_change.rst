@@ -171,7 +171,12 @@ lies there. A fresh pin access analysis takes a class's access points
 from its first cell, and after the change the first cell of some classes
 differs from A0's, so a kept wire can end on a point that is no longer
 an access point. Reading A0's access points back, as the ECO now does,
-keeps every kept wire on one of them. Routing every net afresh left no
+keeps every kept wire on one of them. This cause is read from the
+router's source and not shown on the block: a fresh pin access on the
+first round's placement of sign-off run 4's build gave other preferred
+access points to only 4 of 218,774 pins of untouched cells (on
+``place18152`` and ``place13955``), and the full sets of access points
+cannot be read from the scripting interface. Routing every net afresh left no
 marker, but it changed the wires of every net, and 186 pins on 33 nets
 came out over 110 ps at SS before the second round.
 

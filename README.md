@@ -223,7 +223,9 @@ in the GDS.
   router's DRT-1231, and routing them window by window left markers
   beside the held wires (run record "ECO run 1"). The ECO now routes
   among A0's wires with A0's access points read from the database, which
-  removes the cause of DRT-1231 found in the router's source, and has
+  removes the cause of DRT-1231 read from the router's source (not shown
+  on the block: a fresh pin access moved the preferred access points of
+  only 4 of 218,774 untouched pins), and has
   three rounds, the second repairing (resizing and buffering too) from
   the first's routed wires and the third swapping threshold voltages
   only. This form has run on the block only to the first round's
