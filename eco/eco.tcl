@@ -61,6 +61,16 @@ set start {}
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
+set placed_masters {}
+foreach inst [$block getInsts] {
+  dict set placed_masters [[$inst getMaster] getName] 1
+}
+foreach cell [get_lib_cells */*] {
+  set master [[ord::get_db] findMaster [get_name $cell]]
+  if {$master ne "NULL" && [$master isCore] && ![dict exists $placed_masters [get_name $cell]]} {
+    set_dont_use $cell
+  }
+}
 set start_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -265,7 +275,12 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 
+# The router reads the start's access points from the database, so a
+# cell may only become a master that the start already places.
 proc dont_use {name} {
+  if {![dict exists $::placed_masters $name]} {
+    return 1
+  }
   foreach pattern $::env(FLOW_DONT_USE) {
     if {[string match $pattern $name]} {
       return 1
@@ -740,9 +755,12 @@ proc crosses {net} {
   return 0
 }
 set clock_db_nets {}
+set file [open $reports/clock_nets.txt w]
 foreach clock_net $clock_nets {
   dict set clock_db_nets [[sta::sta_to_db_net $clock_net] getName] 1
+  puts $file [[sta::sta_to_db_net $clock_net] getName]
 }
+close $file
 set crossing 0
 set crossing_clock 0
 foreach net [$block getNets] {

@@ -69,15 +69,18 @@ foreach layer [$tech getLayers] {
 }
 
 set layer_ranges {}
-proc access_class {inst} {
+proc access_class {inst {x ""} {y ""} {orient ""}} {
   global layer_ranges patterns
   set master [$inst getMaster]
   if {![dict exists $layer_ranges [$master getName]]} {
     dict set layer_ranges [$master getName] [pin_layers $master]
   }
   lassign [dict get $layer_ranges [$master getName]] low high
-  lassign [$inst getLocation] x y
-  set key [list [$master getName] [$inst getOrient]]
+  if {$x eq ""} {
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+  }
+  set key [list [$master getName] $orient]
   foreach pattern $patterns {
     lassign $pattern level axis step
     if {$level >= $low && $level <= $high} {
@@ -138,14 +141,7 @@ foreach inst [$block getInsts] {
     error "eco: class $key holds cells of two access indices"
   }
 }
-set orphans {}
-foreach inst $borrowers {
-  set key [access_class $inst]
-  if {![dict exists $peers $key]} {
-    lappend orphans "[$inst getName] ($key)"
-    continue
-  }
-  set peer [dict get $peers $key]
+proc borrow {inst peer} {
   $inst setPinAccessIdx [$peer getPinAccessIdx]
   foreach iterm [signal_iterms $inst] {
     $iterm clearPrefAccessPoints
@@ -154,9 +150,132 @@ foreach inst $borrowers {
     }
   }
 }
-puts "eco: [llength $borrowers] cells take the access points of an unchanged cell of their class, [dict size $peers] classes"
+
+set orphans {}
+foreach inst $borrowers {
+  set key [access_class $inst]
+  if {[dict exists $peers $key]} {
+    borrow $inst [dict get $peers $key]
+  } else {
+    lappend orphans $inst
+  }
+}
+puts "eco: [expr {[llength $borrowers] - [llength $orphans]}] cells take the access points of an unchanged cell of their class, [dict size $peers] classes"
+
+# A cell whose class has no unchanged member moves to the nearest free
+# sites, in its own row or one of the two on either side, whose class has
+# one, and its nets are routed again from their guides. A cell on a clock
+# net cannot move, since the tree's wires stay.
+set clock_nets {}
+set file [open $::env(ECO_BUILD)/reports/clock_nets.txt]
+while {[gets $file line] >= 0} {
+  dict set clock_nets $line 1
+}
+close $file
+
+set bin 10000
+set occupied {}
+proc occupy {box inst} {
+  global bin occupied
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend occupied $bx,$by [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $inst]
+    }
+  }
+}
+proc is_free {x1 y1 x2 y2 self} {
+  global bin occupied
+  for {set bx [expr {$x1 / $bin}]} {$bx <= $x2 / $bin} {incr bx} {
+    for {set by [expr {$y1 / $bin}]} {$by <= $y2 / $bin} {incr by} {
+      if {![dict exists $occupied $bx,$by]} {
+        continue
+      }
+      foreach entry [dict get $occupied $bx,$by] {
+        lassign $entry ox1 oy1 ox2 oy2 other
+        if {$other ne $self && $x1 < $ox2 && $x2 > $ox1 && $y1 < $oy2 && $y2 > $oy1} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
 if {[llength $orphans]} {
-  error "eco: no unchanged cell shares the class of [llength $orphans] cells: [join $orphans {, }]"
+  foreach inst [$block getInsts] {
+    occupy [$inst getBBox] $inst
+  }
+  foreach blockage [$block getBlockages] {
+    occupy [$blockage getBBox] ""
+  }
+}
+
+set moves [open $::env(ECO_BUILD)/reports/access_moves.tsv w]
+puts $moves "instance\tmaster\tfrom x\tfrom y\tto x\tto y"
+set stuck {}
+set rerouted 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $orphans {
+  set name [$inst getName]
+  set on_clock 0
+  foreach iterm [signal_iterms $inst] {
+    if {[dict exists $clock_nets [[$iterm getNet] getName]]} {
+      set on_clock 1
+    }
+  }
+  lassign [$inst getLocation] x y
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set candidates {}
+  if {!$on_clock} {
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      set rows_away [expr {abs([$row_box yMin] - [$box yMin]) / $height}]
+      if {$rows_away > 2 || [$row_box yMax] - [$row_box yMin] != $height} {
+        continue
+      }
+      set site [[$row getSite] getWidth]
+      for {set step -40} {$step <= 40} {incr step} {
+        set x1 [expr {[$box xMin] + $step * $site}]
+        set x2 [expr {$x1 + $width}]
+        if {$x1 >= [$row_box xMin] && $x2 <= [$row_box xMax] && ($step || $rows_away)} {
+          lappend candidates [list [expr {abs($step) * $site + $rows_away * $height}] \
+            [expr {$x + $step * $site}] [expr {$y + [$row_box yMin] - [$box yMin]}] [$row getOrient] $x1 [$row_box yMin] $x2]
+        }
+      }
+    }
+  }
+  set found ""
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    lassign $candidate distance new_x new_y orient x1 y1 x2
+    if {[dict exists $peers [access_class $inst $new_x $new_y $orient]] && [is_free $x1 $y1 $x2 [expr {$y1 + $height}] $inst]} {
+      set found [list $new_x $new_y $orient]
+      break
+    }
+  }
+  if {$found eq ""} {
+    lappend stuck "$name ([access_class $inst])"
+    continue
+  }
+  lassign $found new_x new_y orient
+  $inst setOrient $orient
+  $inst setLocation $new_x $new_y
+  occupy [$inst getBBox] $inst
+  borrow $inst [dict get $peers [access_class $inst]]
+  foreach iterm [signal_iterms $inst] {
+    set wire [[$iterm getNet] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts $moves [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $name [[$inst getMaster] getName] \
+    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
+}
+close $moves
+puts "eco: [llength $orphans] cells without an unchanged cell of their class, [expr {[llength $orphans] - [llength $stuck]}] moved, $rerouted kept wires removed"
+if {[llength $stuck]} {
+  error "eco: [llength $stuck] cells have no unchanged cell of their class and cannot move to one: [join $stuck {, }]"
 }
 
 # routing
@@ -168,7 +287,7 @@ check_antennas
 
 set open 0
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]]} {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     puts "eco: [$net getName] is not routed"
     incr open
   }
