@@ -68,7 +68,8 @@
       "+test=config",
       "+test=walk",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reset_bypass"
     ]
   },
   "spec": "doc/spec.rst",

@@ -34,6 +34,7 @@ module gau_tb;
   // edges from transfer to lane for an in-order descriptor, and from core_rst_n rising to the first transfer
   localparam int IN_ORDER_LATENCY = 8;
   localparam int READY_EDGE = 36;
+  localparam int SYNC_EDGES = 2;
 
   // channels that set the round-robin pointer ahead of a merge case
   localparam int PROBE_A = 38;
@@ -150,6 +151,7 @@ module gau_tb;
   // event is sampled IN_ORDER_LATENCY edges after the fill was taken, so only older fills count as skipped.
   int skip_guard = IN_ORDER_LATENCY + 1;
   event sampled;
+  event pulse_request;
   int num_channels = 0;
   bit [63:0] rng_state = 64'h9e37_79b9_7f4a_7c15;
   bit [63:0] idle_state = 64'h2545_f491_4f6c_dd1d;
@@ -180,6 +182,7 @@ module gau_tb;
   longint ref_release_cycle = 0;
   int lanes_idle_cycles = 0;
   int quiet_cycles = 0;
+  bit lanes_held_idle = 1'b0;
 
   // configuration beliefs
   bit enabled [64];
@@ -987,9 +990,15 @@ module gau_tb;
       presenting[feed] = 1'b0;
       reference_cycle[feed] = cycle;
       transfers_total++;
+      lanes_held_idle = 1'b0;
       if (first_transfer_after_release[feed] == 0) first_transfer_after_release[feed] = cycle;
       if (current[feed].id >= 0) transfer_cycle[current[feed].id] = cycle;
       accept_item(feed, current[feed].data, current[feed].id);
+    endfunction
+
+    // test_mode bypasses the synchronizer, so ready comes SYNC_EDGES edges sooner
+    static function automatic int ready_edge();
+      return test_mode ? READY_EDGE - SYNC_EDGES : READY_EDGE;
     endfunction
 
     static function automatic void observe_release();
@@ -999,15 +1008,15 @@ module gau_tb;
       for (int feed = 0; feed < 2; feed++) begin
         logic ready = feed == 0 ? feed_a_ready : feed_b_ready;
         if (!ready_risen[feed] && ready) begin
-          if (release_edges != READY_EDGE)
+          if (release_edges != ready_edge())
             fail($sformatf("feed %s ready was first high at edge %0d after core_rst_n rose, not at edge %0d",
-                           feed == 0 ? "A" : "B", release_edges, READY_EDGE));
+                           feed == 0 ? "A" : "B", release_edges, ready_edge()));
           ready_risen[feed] = 1'b1;
           ready_rise_cycle[feed] = cycle;
         end
       end
       if (ready_risen[0] && ready_risen[1]) release_pending = 1'b0;
-      else if (release_edges >= READY_EDGE) fail($sformatf("ready still low at edge %0d after core_rst_n rose", release_edges));
+      else if (release_edges >= ready_edge()) fail($sformatf("ready still low at edge %0d after core_rst_n rose", release_edges));
     endfunction
 
     static function automatic void observe_core_release();
@@ -1033,10 +1042,13 @@ module gau_tb;
       if (reset_seen && (core_rst_n || reset_edges > 0) &&
           ($isunknown(feed_a_ready) || $isunknown(feed_b_ready) || $isunknown(egr_desc) || $isunknown(egr_inv)))
         fail("a lane or ready output is unknown after reset");
+      if (lanes_held_idle && (egr_desc != '0 || egr_inv != '0))
+        fail($sformatf("a lane is not idle after core reset and before the first transfer (egr_desc %017h, egr_inv %014h)",
+                       egr_desc, egr_inv));
       if (!core_rst_n) begin
         if (feed_a_ready || feed_b_ready) fail("feed ready high at an edge while core_rst_n is low");
-        if (reset_edges > 0 && (egr_desc != '0 || egr_inv != '0)) fail("a lane is not idle during core reset");
         if (reset_edges == 0) scoreboard_reset();
+        lanes_held_idle = 1'b1;
         reset_edges++;
         reset_seen = 1'b1;
         lanes_idle_cycles = 0;
@@ -3724,6 +3736,63 @@ module gau_tb;
       finish_case("both_heads_disabled_after_reset");
     endtask
 
+    // core reset over a single edge with the synchronizer bypassed
+
+    static task automatic run_reset_bypass();
+      bit [31:0] next_number [4];
+      longint start;
+      longint reset_edge;
+      int from;
+
+      if (!test_mode) fail("bench error: the reset_bypass run needs test_mode high from time zero");
+      for (int channel = 0; channel < 4; channel++) begin
+        configure_channel(channel, 32'h0400_0000 * channel, 0, 0, 0);
+        next_number[channel] = 32'h0400_0000 * channel;
+      end
+      settle();
+
+      // distinct streams on the two feeds keep P2 busy in every cycle
+      start = cycle + 4;
+      for (int index = 0; index < 48; index++) begin
+        push_bulk(0, channel_descriptor(index % 2, next_number[index % 2]++), start + 2 * index);
+        push_bulk(1, channel_descriptor(2 + index % 2, next_number[2 + index % 2]++), start + 2 * index);
+      end
+      while (delivered_count < 16) @(sampled);
+
+      // core_rst_n low over exactly one clk_core edge
+      -> pulse_request;
+      @(sampled);
+      reset_edge = cycle;
+      if (core_rst_n) fail("bench error: core_rst_n is not low at the edge after the pulse request");
+      bulk_queue[0].delete();
+      bulk_queue[1].delete();
+      @(sampled);
+      if (!core_rst_n) fail("bench error: core_rst_n is still low at the second edge of the pulse");
+      while (release_pending) @(sampled);
+      if (release_cycle != reset_edge + 1) fail("bench error: the release was not seen at the edge after the reset edge");
+      wait_feeds_empty();
+      settle();
+
+      // descriptors on both feeds after the reset
+      for (int channel = 0; channel < 4; channel++) begin
+        configure_channel(channel, 32'h0800_0000 + 32'h100 * channel, 0, 0, 0);
+        next_number[channel] = 32'h0800_0000 + 32'h100 * channel;
+      end
+      settle();
+      from = delivered_log.size();
+      for (int index = 0; index < 8; index++) begin
+        push(0, channel_descriptor(index % 2, next_number[index % 2] + index / 2));
+        push(1, channel_descriptor(2 + index % 2, next_number[2 + index % 2] + index / 2));
+      end
+      settle();
+      for (int channel = 0; channel < 4; channel++)
+        expect_deliveries(channel, from, '{next_number[channel], next_number[channel] + 1, next_number[channel] + 2,
+                                            next_number[channel] + 3});
+      for (int index = from; index < delivered_log.size(); index++)
+        if (delivered_log[index].kind != 1) fail("descriptor after a core reset left tagged");
+      finish_case("single_edge_reset_in_test_mode");
+    endtask
+
     // replay with its twin on the other feed
 
     static task automatic run_twin();
@@ -3953,6 +4022,18 @@ module gau_tb;
     feed_b_desc = bench::drive_data[1];
   end
 
+  // test_mode is static, high for the whole reset_bypass run
+  initial test_mode = $test$plusargs("test=reset_bypass");
+
+  // the class asks for a one-edge reset pulse and the pin is driven here, a quarter period clear of each edge
+  always @(pulse_request) begin
+    #(period_ns * 0.25);
+    core_rst_n = 1'b0;
+    @(posedge clk_core);
+    #(period_ns * 0.25);
+    core_rst_n = 1'b1;
+  end
+
   // bench state is written only inside the class, so that every process sees an update at once
 
   always @(posedge core_rst_n) bench::observe_core_release();
@@ -4002,6 +4083,7 @@ module gau_tb;
       "fairness": bench::run_fairness();
       "stall": bench::run_stall();
       "reset_heads": bench::run_reset_heads();
+      "reset_bypass": bench::run_reset_bypass();
       "twin": bench::run_twin();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase

@@ -247,13 +247,30 @@ in the GDS.
   that `TICKS` holds over the two release edges (the `clk_ref` reset
   synchronizer's first stage), and the window run holds the same slot
   words in one channel of every reorder bank (reorder bank 5's chip
-  enable stuck high). One survives and has no test: a lost reset of the
-  tagger's lane valid. With `test_mode` low a reset spans at least two
-  `clk_core` edges, P2 is idle after the first and the lane valid takes
-  that idle kind at the second, where everything it feeds is reset, so by
-  reasoning (not by proof) no port shows it in functional mode. The new
-  cases passed gate-level simulation on the synthesized and the final
-  netlist in sign-off run 4.
+  enable stuck high). These two cases passed gate-level simulation on the
+  synthesized and the final netlist in sign-off run 4. One survives: a
+  lost reset of the tagger's lane valid. With `test_mode` low a reset
+  spans at least two `clk_core` edges and the lane valid takes P2's idle
+  kind at the second, so no port shows it in functional mode. With
+  `test_mode` high the synchronizer is bypassed, and a reset held over
+  exactly one edge while P2 holds an item puts that item on `egr_desc`
+  at the second edge after it.
+- The `reset_bypass` run was written for that survivor. It holds
+  `test_mode` high from time zero, sends descriptors on both feeds, pulls
+  `core_rst_n` low over exactly one `clk_core` edge while they are in
+  flight and then sends descriptors again. On every core reset the bench
+  now checks that both lanes are idle from the first edge after the reset
+  until the first transfer after it. The run fails on the correct RTL
+  before its pulse, because `test_mode` opens every clock gate and each
+  channel's registers then load from whatever P1 holds at every edge (an
+  idle P1 reads as a write of 0 to `CONTROL`). The merge's assertion on
+  the head enable flag fails at 131 ns, and without assertions the
+  descriptors are dropped as disabled until the watchdog ends the run. It
+  stands in signoff/pending. While it fails, `--only mutants` and
+  `--only coverage` stop on their unmutated runs, so no seed-2 figure has
+  been measured with it. The lane check did fail on the survivor in a
+  trial that kept `test_mode` high but sent only reads of a global
+  register and used no channel.
 - The specification leaves open whether the merge issues one more surplus
   drain in the cycle in which the last drain of a run commits; the RTL does
   not, and the bench accepts either.
