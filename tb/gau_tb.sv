@@ -3739,57 +3739,37 @@ module gau_tb;
     // core reset over a single edge with the synchronizer bypassed
 
     static task automatic run_reset_bypass();
-      bit [31:0] next_number [4];
-      longint start;
+      int first_id;
       longint reset_edge;
-      int from;
+      bit [31:0] value;
 
       if (!test_mode) fail("bench error: the reset_bypass run needs test_mode high from time zero");
-      for (int channel = 0; channel < 4; channel++) begin
-        configure_channel(channel, 32'h0400_0000 * channel, 0, 0, 0);
-        next_number[channel] = 32'h0400_0000 * channel;
-      end
-      settle();
 
-      // distinct streams on the two feeds keep P2 busy in every cycle
-      start = cycle + 4;
-      for (int index = 0; index < 48; index++) begin
-        push_bulk(0, channel_descriptor(index % 2, next_number[index % 2]++), start + 2 * index);
-        push_bulk(1, channel_descriptor(2 + index % 2, next_number[2 + index % 2]++), start + 2 * index);
-      end
-      while (delivered_count < 16) @(sampled);
+      // global reads only, because test_mode opens every clock gate and the channel registers then load at every edge
+      first_id = next_id;
+      for (int index = 0; index < 40; index++)
+        push(0, make_config(OP_READ, GLOBAL_CHANNEL, index % 8, 32'd0, take_tag()), 0, 0, next_id++);
+      wait_response(first_id + 10);
 
       // core_rst_n low over exactly one clk_core edge
       -> pulse_request;
       @(sampled);
       reset_edge = cycle;
       if (core_rst_n) fail("bench error: core_rst_n is not low at the edge after the pulse request");
-      bulk_queue[0].delete();
-      bulk_queue[1].delete();
+      test_queue[0].delete();
       @(sampled);
       if (!core_rst_n) fail("bench error: core_rst_n is still low at the second edge of the pulse");
       while (release_pending) @(sampled);
       if (release_cycle != reset_edge + 1) fail("bench error: the release was not seen at the edge after the reset edge");
-      wait_feeds_empty();
       settle();
 
-      // descriptors on both feeds after the reset
-      for (int channel = 0; channel < 4; channel++) begin
-        configure_channel(channel, 32'h0800_0000 + 32'h100 * channel, 0, 0, 0);
-        next_number[channel] = 32'h0800_0000 + 32'h100 * channel;
-      end
-      settle();
-      from = delivered_log.size();
-      for (int index = 0; index < 8; index++) begin
-        push(0, channel_descriptor(index % 2, next_number[index % 2] + index / 2));
-        push(1, channel_descriptor(2 + index % 2, next_number[2 + index % 2] + index / 2));
-      end
-      settle();
-      for (int channel = 0; channel < 4; channel++)
-        expect_deliveries(channel, from, '{next_number[channel], next_number[channel] + 1, next_number[channel] + 2,
-                                            next_number[channel] + 3});
-      for (int index = from; index < delivered_log.size(); index++)
-        if (delivered_log[index].kind != 1) fail("descriptor after a core reset left tagged");
+      // reads after the release
+      expect_register(GLOBAL_CHANNEL, REG_ID, {20'd0, 4'(num_channels / 8), 8'(num_channels)});
+      for (int register_index = REG_DUPLICATES; register_index <= REG_SNAPSHOTS_IGNORED; register_index++)
+        expect_register(GLOBAL_CHANNEL, register_index, 32'd0);
+      read_register(GLOBAL_CHANNEL, REG_TICKS, value);
+      if (value > (cycle - release_cycle) * period_ns / REF_PERIOD_NS + 1)
+        fail($sformatf("TICKS reads %0d, %0d cycles after the release", value, cycle - release_cycle));
       finish_case("single_edge_reset_in_test_mode");
     endtask
 

@@ -240,37 +240,39 @@ in the GDS.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
-- Mutants drawn with a second seed (not the one CI uses) are caught 29 of
-  30 and 20 of 20 at commit 6f4cdc1 (`signoff run --only mutants --seed
-  2`), after two bench cases written for two survivors: the resets run
-  now releases `ref_rst_n` edge by edge with `clk_ref` stopped and checks
-  that `TICKS` holds over the two release edges (the `clk_ref` reset
+- Mutants drawn with a second seed (not the one CI uses) are all caught,
+  30 of 30 and 20 of 20 (`signoff run signoff/gau.toml --only mutants
+  --seed 2 -j 4 --out build/signoff/mutants2`, 248 s on 4 threads). Three
+  bench cases were written for the survivors of that draw. The resets run
+  releases `ref_rst_n` edge by edge with `clk_ref` stopped and checks that
+  `TICKS` holds over the two release edges (the `clk_ref` reset
   synchronizer's first stage), and the window run holds the same slot
   words in one channel of every reorder bank (reorder bank 5's chip
-  enable stuck high). These two cases passed gate-level simulation on the
-  synthesized and the final netlist in sign-off run 4. One survives: a
-  lost reset of the tagger's lane valid. With `test_mode` low a reset
-  spans at least two `clk_core` edges and the lane valid takes P2's idle
-  kind at the second, so no port shows it in functional mode. With
-  `test_mode` high the synchronizer is bypassed, and a reset held over
-  exactly one edge while P2 holds an item puts that item on `egr_desc`
-  at the second edge after it.
-- The `reset_bypass` run was written for that survivor. It holds
-  `test_mode` high from time zero, sends descriptors on both feeds, pulls
-  `core_rst_n` low over exactly one `clk_core` edge while they are in
-  flight and then sends descriptors again. On every core reset the bench
-  now checks that both lanes are idle from the first edge after the reset
-  until the first transfer after it. The run fails on the correct RTL
-  before its pulse, because `test_mode` opens every clock gate and each
-  channel's registers then load from whatever P1 holds at every edge (an
-  idle P1 reads as a write of 0 to `CONTROL`). The merge's assertion on
-  the head enable flag fails at 131 ns, and without assertions the
-  descriptors are dropped as disabled until the watchdog ends the run. It
-  stands in signoff/pending. While it fails, `--only mutants` and
-  `--only coverage` stop on their unmutated runs, so no seed-2 figure has
-  been measured with it. The lane check did fail on the survivor in a
-  trial that kept `test_mode` high but sent only reads of a global
-  register and used no channel.
+  enable stuck high). These two passed gate-level simulation on the
+  synthesized and the final netlist in sign-off run 4. The third is the
+  `reset_bypass` run, for a lost reset of the tagger's lane valid. With
+  `test_mode` low a reset spans at least two `clk_core` edges and the lane
+  valid takes P2's idle kind at the second, so no port shows that fault in
+  functional mode. The run holds `test_mode` high from time zero with
+  `scan_en` low, which bypasses the `clk_core` reset synchronizer. It
+  sends back-to-back reads of the global registers on feed A, whose
+  responses ride the descriptor lane, pulls `core_rst_n` low a quarter
+  period after one `clk_core` edge while a read is in P2 and releases it
+  a quarter period after the next, and then reads every global register
+  again. On every core reset the bench checks that both lanes are idle
+  from the first edge after the reset until the first transfer after it,
+  and with `test_mode` high it expects ready at edge 34 after the release
+  instead of 36. The lost reset puts the read that P2 held on `egr_desc`
+  three edges after the reset edge. The run uses no channel because of
+  the weakness below. It has not yet run in gate-level simulation.
+- A probe found that descriptor traffic with `test_mode` high is not
+  defined. `test_mode` opens every clock gate, and a channel's clock gate
+  is the only write enable of its registers. Every channel register
+  therefore loads at every `clk_core` edge from whatever P1 holds. An idle
+  P1 reads as a write of 0 to `CONTROL`, which disables every channel at
+  the next edge, and descriptors are then dropped as disabled. A first
+  form of the `reset_bypass` run that sent descriptors failed this way on
+  the correct RTL before its reset pulse.
 - The specification leaves open whether the merge issues one more surplus
   drain in the cycle in which the last drain of a run commits; the RTL does
   not, and the bench accepts either.
