@@ -493,7 +493,11 @@ of its registers, grouped by location, and each is placed at the middle of
 its group (49 gates become about 150). All clock gates take their test
 enable from ``test_mode``, which is static during tests, so that scan
 enable drives only the scan flops. ``test_mode`` gets its own buffer tree
-after the clock tree is built.
+after the clock tree is built. A channel's clock gate is the only write
+enable of its registers, so with ``test_mode`` high every channel register
+loads at every edge from P1, and descriptor traffic is not defined in test
+mode. Register reads and the core reset are, and the bench's
+``reset_bypass`` run uses only those.
 
 Scan uses 16 chains stitched by location: chains 0 to 14 hold the
 ``clk_core`` flops, and chain 15 holds the ``clk_ref`` toggle flop alone, so
