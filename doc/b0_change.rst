@@ -136,8 +136,8 @@ database before it, at SS, TT and FF in one session, and then:
    router reads A0's access points from the database, and every cell
    that the change added, resized, swapped or moved takes those of an
    unchanged cell of its class (master, orientation and offset to the
-   tracks of its pin layers). A cell whose class keeps no unchanged
-   member moves to the nearest free sites, in its own row or up to two
+   tracks of its pin layers and the layer above). A cell whose class
+   keeps no unchanged member moves to the nearest free sites, in its own row or up to two
    rows away, whose class has one, and its nets are routed again too
    (reports/access_moves.tsv lists these moves). A cell on a clock net
    never moves, and a cell with nowhere to go stops the run. For the same

@@ -20,10 +20,10 @@ if {!$unrouted} {
 
 # Pin access
 # The router gives every cell of one class (master, orientation and offset
-# to the tracks of its pin layers) the access points that it finds on the
-# first cell of the class. Run afresh after the change, it found other
-# points for some classes than those that A0's wires end on, and stopped
-# with DRT-1231 where it ripped up such a wire. So the router reads A0's
+# to the tracks of its pin layers and the one above) the access points that
+# it finds on the first cell of the class. Run afresh after the change, it
+# found other points for some classes than those that A0's wires end on,
+# and stopped with DRT-1231 where it ripped up such a wire. So the router reads A0's
 # access points from the database. A cell that the change added, resized,
 # swapped or moved, or whose pins no longer match its access points (the
 # swaps of A0's last repair), takes those of an unchanged cell of its class.
@@ -44,7 +44,7 @@ proc pin_layers {master} {
       }
     }
   }
-  list $low [expr {$high + 2}]
+  list $low [expr {$high + 1}]
 }
 
 # preferred-direction tracks: level, axis, step
