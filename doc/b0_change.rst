@@ -12,8 +12,9 @@ Every figure here comes from ECO run 1 (runs, record "ECO run 1: B0 on
 sign-off run 3's database"): the ECO of commit 8651660 on A0's final
 database of sign-off run 3, with 4 threads for repair and 12 for
 detailed routing. The ECO has changed since in its routing and in its
-number of rounds, as described below, and that version has not yet run
-to the end on the block.
+number of rounds, as described below. That version ran on the block once,
+in sign-off run 5, and its routing step stopped on the router's DRT-1231
+(section The ECO), so B0's figures are still those of ECO run 1.
 
 What B0 keeps
 -------------
@@ -170,20 +171,25 @@ room, it stopped with DRT-1231 at a pin of a cell that the ECO had not
 touched (``seqwin.state_hole_start[3][16]``, pin SE, after the first
 iteration, 25 minutes in, and with that net's wires removed,
 ``registers.channel[0].channel_base[3]``, pin SI, in the third
-iteration, 74 minutes in). The router raises DRT-1231 when a wire ends
-on a pin inside the routed window but none of the pin's access points
-lies there. A fresh pin access analysis takes a class's access points
-from its first cell, and after the change the first cell of some classes
-differs from A0's, so a kept wire can end on a point that is no longer
-an access point. Reading A0's access points back, as the ECO now does,
-keeps every kept wire on one of them. This cause is read from the
-router's source and not shown on the block: a fresh pin access on the
-first round's placement of sign-off run 4's build gave other preferred
-access points to only 4 of 218,774 pins of untouched cells (on
-``place18152`` and ``place13955``), and the full sets of access points
-cannot be read from the scripting interface. Routing every net afresh left no
-marker, but it changed the wires of every net, and 186 pins on 33 nets
-came out over 110 ps at SS before the second round.
+iteration, 74 minutes in).
+
+The router raises DRT-1231 when a pin of a net in a routing window has
+none of its access points inside that window. After ECO run 1 the cause
+was taken to be a fresh pin access that gave some classes other access
+points than A0's wires end on, and the ECO now reads A0's access points
+from the database instead. In sign-off run 5 the routing stopped all the
+same, at the same pin (``seqwin.state_hole_start[3][16]``, pin SE, 25
+minutes into the first iteration), on a cell that kept A0's access index
+and points. By the router's source (the worker's net setup), a net with
+kept wires is set up from those wires, so a pin comes into every window
+in which a kept wire meets its shape, and the router stops where none of
+the pin's access points lies in that window. This reading has not been
+checked on the block, and routing such kept nets again from their guides
+has not been tried.
+
+Routing every net afresh, as ECO run 1 did, left no marker, but it
+changed the wires of every net, and 186 pins on 33 nets came out over
+110 ps at SS before the second round.
 
 Run times of ECO run 1:
 

@@ -196,6 +196,14 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 14,000
+   * - :doc:`signoff_5_access_points` (sign-off run 5)
+     - A0 from an empty build folder, SIGNOFF PASS and own checks; B0's ECO stopped in its first routing step (DRT-1231)
+     - 3.1
+     - 0
+     - 0.4
+     - 0
+     - 0
+     - 14,000
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3

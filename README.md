@@ -14,15 +14,17 @@ clock tree, taps and repair buffers.
 A0 is signed off. Sign-off run 3 built it from an empty build folder to
 GDS, `signoff run` ended SIGNOFF PASS in both modes at SS, TT and FF with
 the lock compared, and the project's own checks passed, each failing on
-its bad input. Sign-off run 4 built it again from an empty build folder
-on a new build machine at commit 6f4cdc1's flow and repeated every
-recorded figure with SIGNOFF PASS (its own checks were not run). B0 is not signed off: ECO run 1 took it to GDS on sign-off run 3's
+its bad input. Sign-off runs 4 and 5 built it again from an empty build
+folder on replaced build machines and repeated every recorded figure with
+SIGNOFF PASS; in sign-off run 5, at commit 9c7342c, the own checks passed
+too. B0 is not signed off: ECO run 1 took it to GDS on sign-off run 3's
 database, and `signoff run signoff/gau_b0.toml` there fails only on 88
 data pins over the new 110 ps transition limit at SS (28 at TT and FF);
 setup, hold, equivalence to A0, the frozen logic, tree, pins and outline,
-routing, DRC and LVS pass. Release 1.0 has not been made: it needs one
-`make signoff` from a clean checkout that builds and signs off both
-revisions, which has not been run (see Open work).
+routing, DRC and LVS pass. The ECO's current form, which routes only its
+own nets among A0's wires, stopped in its first routing step in sign-off
+run 5 on the router's DRT-1231, so `make signoff` does not build B0 at
+this commit. Release 1.0 has not been made (see Open work).
 
 ## Documents
 
@@ -43,7 +45,10 @@ commit 66a5f07 in a clone with an empty build folder, then
 `make signoff THREADS=10 RECORD=1` at commit 81f99a7, which kept the
 stages up to detailed routing by the content of their inputs. Later
 commits do not change A0's RTL, constraints or flow stages; they add B0's
-files and the records.
+files, bench runs and the records. Sign-off runs 4 and 5 repeated every
+figure that runs/signoff.csv records; in sign-off run 5 (commit 9c7342c)
+gate-level simulation passed 24 of 24 items with the bench's
+`reset_bypass` run in it.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -140,10 +145,11 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-6f4cdc1 (later commits change documents, records and signoff/pending),
-run under `env -i` with an empty HOME and `THREADS=4` beside a
-10-thread detailed route, passed `.ci/run` in 27 min 20 s; flow
-synthesis (6.6 min) and repair (10.9 min) take the most. An earlier
+9c7342c (later commits change the ECO's routing step, documents, records
+and signoff/pending), run under `env -i` with an empty HOME and
+`THREADS=4` beside a 10-thread detailed route, passed `.ci/run` in
+26 min 45 s. A trial of commit 6f4cdc1 in the same way took 27 min 20 s,
+flow synthesis (6.6 min) and repair (10.9 min) the most. An earlier
 trial of commit 81b8ee3 on 8 threads took 29 min 59 s.
 
 CI's global placement is not timing-driven (`PLACE_TIMING_DRIVEN=0`), so
@@ -215,28 +221,29 @@ in the GDS.
 - B0 is not signed off: 88, 28 and 28 data pins at SS, TT and FF stay
   over 110 ps (worst 134.8 ps on `place14602/A`), on 12 nets whose
   drivers no threshold-voltage swap mends after the first round's route
-  (signoff/pending). Resizing or buffering them needs a third round with
-  another detailed route of every net (2 h 18 min). The first round
-  timed the nets it rewired from placement and the route changed every
-  net's wires, which left 186 pins over at SS before the second round.
-  Routing the ECO's nets among A0's kept wires stopped twice on the
-  router's DRT-1231, and routing them window by window left markers
-  beside the held wires (run record "ECO run 1"). The ECO now routes
-  among A0's wires with A0's access points read from the database, which
-  removes the cause of DRT-1231 read from the router's source (not shown
-  on the block: a fresh pin access moved the preferred access points of
-  only 4 of 218,774 untouched pins), and has
-  three rounds, the second repairing (resizing and buffering too) from
-  the first's routed wires and the third swapping threshold voltages
-  only. This form has run on the block only to the first round's
-  placement step (sign-off run 4's build); its routing was tried on the
-  flow's small example design only. B0's figures above are ECO run 1's.
+  (signoff/pending, ECO run 1, the best routed B0). ECO run 1 routed every
+  signal net again, which changed every net's wires and left 186 pins over
+  at SS before its second round. Three other ways of routing only the
+  ECO's nets have been tried: window by window with the other wires held
+  (markers beside the held wires), among A0's kept wires with fresh access
+  points (DRT-1231, ECO run 1), and among A0's kept wires with A0's access
+  points read from the database (DRT-1231 at the same untouched pin,
+  `seqwin.state_hole_start[3][16]`/SE, 25 minutes into the first
+  iteration, sign-off run 5). The last shows that the access points were
+  not the cause. By the router's source, a kept wire that meets a pin's
+  shape brings the pin into that routing window, and the router stops
+  when none of the pin's access points lies in the window (run record
+  "Sign-off run 5"). Routing those kept nets again from their guides is
+  the next attempt; it has not been written. The ECO's repair step of
+  sign-off run 5 left no data pin over 110 ps by its estimate, hold at FF
+  +2.0 ps and setup at SS +3.1 ps, with 215 cells added (0.37%).
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
   in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
   report. A0's script is left as it is, so that A0 rebuilds unchanged.
-- Release 1.0 is not made: `make signoff` with B0 in it has not run from
-  a clean checkout, and B0's misses stand. The hand-off views were built
-  from A0's and B0's databases of ECO run 1's build folder.
+- Release 1.0 is not made: B0 does not build in `make signoff` at this
+  commit (its routing step stops), and B0's misses stand. The hand-off
+  views were built from A0's and B0's databases of ECO run 1's build
+  folder.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
