@@ -278,6 +278,99 @@ if {[llength $stuck]} {
   error "eco: [llength $stuck] cells have no unchanged cell of their class and cannot move to one: [join $stuck {, }]"
 }
 
+# Kept wires that meet a pin away from its access point
+# The router sets a kept net up from its wires, so a pin joins every
+# routing window in which a kept wire meets its shape, and it stops with
+# DRT-1231 where none of the pin's access points lies in that window
+# (seqwin.state_hole_start[3][16]/SE, whose shape crosses a gcell line
+# that its M2 wire crosses too). Windows are made of whole gcells, so a
+# kept net whose wire meets a pin in another gcell than the pin's
+# preferred access point is routed again from its guides. Clock nets keep
+# their wires and are only counted.
+set grid [$block getGCellGrid]
+set lines_x [lsort -integer [$grid getGridX]]
+set lines_y [lsort -integer [$grid getGridY]]
+proc gcells {lines low high} {
+  set first [expr {[lsearch -integer -bisect $lines $low] - ([lsearch -exact -integer -sorted $lines $low] >= 0)}]
+  set last [lsearch -integer -bisect $lines $high]
+  set span {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend span $index
+  }
+  return $span
+}
+
+set straddling 0
+set straddling_clock 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set columns {}
+    set rows {}
+    foreach point [$iterm getPrefAccessPoints] {
+      lassign [$point getPoint] px py
+      lappend columns {*}[gcells $lines_x [expr {$x + $px}] [expr {$x + $px}]]
+      lappend rows {*}[gcells $lines_y [expr {$y + $py}] [expr {$y + $py}]]
+    }
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer box
+      lappend pins [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] $columns $rows]
+    }
+  }
+  set far 0
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set item [odb::dbWirePathShape]
+  while {!$far && [$paths getNextPath $path]} {
+    while {!$far && [$paths getNextShape $item]} {
+      set shape [$item cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      foreach pin $pins {
+        lassign $pin pin_layer x1 y1 x2 y2 columns rows
+        set low_x [expr {max($x1, [$shape xMin])}]
+        set high_x [expr {min($x2, [$shape xMax])}]
+        set low_y [expr {max($y1, [$shape yMin])}]
+        set high_y [expr {min($y2, [$shape yMax])}]
+        if {$layer ne $pin_layer || $low_x > $high_x || $low_y > $high_y} {
+          continue
+        }
+        foreach column [gcells $lines_x $low_x $high_x] {
+          if {$column ni $columns} {
+            set far 1
+          }
+        }
+        foreach row [gcells $lines_y $low_y $high_y] {
+          if {$row ni $rows} {
+            set far 1
+          }
+        }
+      }
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  if {[dict exists $clock_nets [$net getName]]} {
+    incr straddling_clock
+    continue
+  }
+  odb::dbWire_destroy $wire
+  incr straddling
+}
+puts "eco: $straddling kept nets meet a pin in another gcell than its access point and are routed again, $straddling_clock clock nets that do keep their wires"
+
 # routing
 # A0's wires stay. The router routes the nets without wires from their
 # guides among them, and rips up a kept wire only where a marker is.
