@@ -143,7 +143,9 @@ database before it, at SS, TT and FF in one session, and then:
    (reports/access_moves.tsv lists these moves). A cell on a clock net
    never moves, and a cell with nowhere to go stops the run. For the same
    reason a cell may only become a master that the start already places.
-   A kept wire is ripped up only where a marker is.
+   A kept net whose wire meets a pin in another gcell than the pin's
+   preferred access point is routed again too, clock nets aside. Every
+   other kept wire is ripped up only where a marker is.
 #. Fill, outputs and extraction (eco/finish.tcl, 5_final), then the GDS.
 
 Setup at SS is read after each repair step, and a step that makes the
@@ -183,9 +185,13 @@ minutes into the first iteration), on a cell that kept A0's access index
 and points. By the router's source (the worker's net setup), a net with
 kept wires is set up from those wires, so a pin comes into every window
 in which a kept wire meets its shape, and the router stops where none of
-the pin's access points lies in that window. This reading has not been
-checked on the block, and routing such kept nets again from their guides
-has not been tried.
+the pin's access points lies in that window. At the pin above, the
+pin's shape crosses a gcell line that its kept M2 wire crosses too, and
+its access point lies on the other side. The routing step therefore also
+routes again, from its guides, every kept net whose wire meets one of
+its pins in another gcell than the pin's preferred access point (2,487
+nets on the first round of sign-off run 5), and leaves the wires of the
+clock nets that meet the rule (19) as they are.
 
 Routing every net afresh, as ECO run 1 did, left no marker, but it
 changed the wires of every net, and 186 pins on 33 nets came out over

@@ -134,10 +134,20 @@ there are none. In the first iteration a net with kept wires is set up
 from those wires (``initNets_searchRepair``), so a pin comes into a
 window where a kept wire meets its shape, and where every access point of
 the pin lies in the next window, the error follows. A net routed from its
-guides brings a pin only into the window of its access point. This reading
-has not been checked on the block. The next attempt is to route again,
-from their guides, the kept nets whose wires meet a pin outside the
-routing window of any of its access points.
+guides brings a pin only into the window of its access point.
+
+The geometry at the pin agrees. The SE pin's preferred access point is at
+(71.829, 51.885) um, 9 nm east of the gcell line at x = 71.820 um. The
+pin's shape begins at x = 71.815 um, west of the line, and the kept M2
+wire of ``scan_enable_leaf78_net`` comes in from the west and ends on
+the access point (M2 from 71.568 to 71.820 um and a patch from 71.811 to
+71.829 um). The window west of the line sees the wire meet the pin's
+shape, and the pin's access points all lie east of it. Routing windows
+are made of whole gcells, so commit ca7952e routes again, from its
+guides, every kept net whose wire meets one of its pins in another gcell
+than the pin's preferred access point. On this round's placement that is
+2,487 nets (found in 159 s), and 19 clock nets that meet the rule keep
+their wires, since the tree is frozen.
 
 Not run
 -------

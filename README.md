@@ -232,9 +232,10 @@ in the GDS.
   iteration, sign-off run 5). The last shows that the access points were
   not the cause. By the router's source, a kept wire that meets a pin's
   shape brings the pin into that routing window, and the router stops
-  when none of the pin's access points lies in the window (run record
-  "Sign-off run 5"). Routing those kept nets again from their guides is
-  the next attempt; it has not been written. The ECO's repair step of
+  when none of the pin's access points lies in the window; at that pin
+  the kept M2 wire meets the pin's shape across a gcell line from the
+  access point (run record "Sign-off run 5"). The routing step now routes
+  such kept nets again from their guides (2,487 nets, clock nets aside). The ECO's repair step of
   sign-off run 5 left no data pin over 110 ps by its estimate, hold at FF
   +2.0 ps and setup at SS +3.1 ps, with 215 cells added (0.37%).
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
