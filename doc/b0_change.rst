@@ -191,7 +191,9 @@ its access point lies on the other side. The routing step therefore also
 routes again, from its guides, every kept net whose wire meets one of
 its pins in another gcell than the pin's preferred access point (2,487
 nets on the first round of sign-off run 5), and leaves the wires of the
-clock nets that meet the rule (19) as they are.
+clock nets that meet the rule (19) as they are. With that rule the first
+routing iteration of sign-off run 5 finished without DRT-1231 and left
+8,709 markers; the later iterations have not been run to the end.
 
 Routing every net afresh, as ECO run 1 did, left no marker, but it
 changed the wires of every net, and 186 pins on 33 nets came out over

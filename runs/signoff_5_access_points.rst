@@ -149,9 +149,20 @@ than the pin's preferred access point. On this round's placement that is
 2,487 nets (found in 159 s), and 19 clock nets that meet the rule keep
 their wires, since the tree is frozen.
 
+The routing step ran again with this rule on the same placement (``make
+eco THREADS=10`` at commit ca7952e). The first iteration finished without
+DRT-1231 in 29 min on 12 threads, peak 25.8 GB, and left 8,709 markers::
+
+    eco: 2487 kept nets meet a pin in another gcell than its access point and are routed again, 19 clock nets that do keep their wires
+    [INFO DRT-0199]   Number of violations = 8709.
+
+The later iterations were still running when this record was written, and
+their outcome is not known.
+
 Not run
 -------
 
-B0's later steps, its second and third rounds, its sign-off and own
-checks, and the hand-off views were not run on this build. B0's figures
+The routing step past its first iteration with the new rule, the later
+steps, B0's second and third rounds, its sign-off and own checks, and the
+hand-off views were not run to the end on this build. B0's figures
 in the README and in signoff/pending remain those of ECO run 1.

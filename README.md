@@ -23,8 +23,9 @@ data pins over the new 110 ps transition limit at SS (28 at TT and FF);
 setup, hold, equivalence to A0, the frozen logic, tree, pins and outline,
 routing, DRC and LVS pass. The ECO's current form, which routes only its
 own nets among A0's wires, stopped in its first routing step in sign-off
-run 5 on the router's DRT-1231, so `make signoff` does not build B0 at
-this commit. Release 1.0 has not been made (see Open work).
+run 5 on the router's DRT-1231. With the fix that followed, its first
+routing iteration passed, but `make signoff` has not built B0 to the end
+at this commit. Release 1.0 has not been made (see Open work).
 
 ## Documents
 
@@ -235,14 +236,17 @@ in the GDS.
   when none of the pin's access points lies in the window; at that pin
   the kept M2 wire meets the pin's shape across a gcell line from the
   access point (run record "Sign-off run 5"). The routing step now routes
-  such kept nets again from their guides (2,487 nets, clock nets aside). The ECO's repair step of
+  such kept nets again from their guides (2,487 nets, clock nets aside),
+  and with that its first iteration finished without DRT-1231 and with
+  8,709 markers; the later iterations and rounds have not been run to the
+  end. The ECO's repair step of
   sign-off run 5 left no data pin over 110 ps by its estimate, hold at FF
   +2.0 ps and setup at SS +3.1 ps, with 215 cells added (0.37%).
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
   in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
   report. A0's script is left as it is, so that A0 rebuilds unchanged.
-- Release 1.0 is not made: B0 does not build in `make signoff` at this
-  commit (its routing step stops), and B0's misses stand. The hand-off
+- Release 1.0 is not made: B0 has not been built to the end by `make
+  signoff` at this commit, and B0's misses stand. The hand-off
   views were built from A0's and B0's databases of ECO run 1's build
   folder.
 - CI's placed utilization is 54.9% against the floorplan check's band of
