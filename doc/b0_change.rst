@@ -8,13 +8,10 @@ on its own targets. B0 is a timing ECO on A0's routed database, and A0's
 RTL, constraints and flow stay as they are, so that make rebuilds A0's
 database unchanged.
 
-Every figure here comes from ECO run 1 (runs, record "ECO run 1: B0 on
-sign-off run 3's database"): the ECO of commit 8651660 on A0's final
-database of sign-off run 3, with 4 threads for repair and 12 for
-detailed routing. The ECO has changed since in its routing and in its
-number of rounds, as described below. That version ran on the block once,
-in sign-off run 5, and its routing step stopped on the router's DRT-1231
-(section The ECO), so B0's figures are still those of ECO run 1.
+Every figure here comes from ECO run 2 (runs, record "ECO run 2: B0
+routed among A0's wires"): ``make eco THREADS=10`` at commit 6f8797b on
+A0's final database of sign-off run 5, with 4 threads for repair and 12
+for detailed routing, and the sign-off of its result.
 
 What B0 keeps
 -------------
@@ -68,7 +65,8 @@ Clock nets
 
 A clock net over 110 ps cannot be mended in B0, since the tree is frozen.
 Every clock net of A0 was measured under B0's constraints, one OpenROAD
-session per corner with the extracted parasitics (``make eco-measure-a0``):
+session per corner with the extracted parasitics (``make eco-measure-a0``,
+on sign-off run 3's database, whose figures sign-off run 5 repeats):
 
 .. list-table::
    :header-rows: 1
@@ -160,46 +158,31 @@ from the second's and swaps threshold voltages alone: no cell is added,
 resized or moved, no wire changes and its routing step has nothing to
 do.
 
-ECO run 1 had two rounds, the second of swaps alone, and routed every
-signal net of the first round again from its guides, A0's for the nets
-that the change left alone. That was the third way that was tried. The
-first, on an earlier A0 database, routed the ECO's nets window by window
-with every other wire held as special wiring, which the router checks
-for spacing but not for the end-of-line and corner rules, and left 202
-routing and 13 DRC markers beside held wires. The second kept A0's wires
-and let the router route the ECO's nets among them on the whole block,
-with access points found afresh. Where it ripped up a kept net to make
-room, it stopped with DRT-1231 at a pin of a cell that the ECO had not
-touched (``seqwin.state_hole_start[3][16]``, pin SE, after the first
-iteration, 25 minutes in, and with that net's wires removed,
-``registers.channel[0].channel_base[3]``, pin SI, in the third
-iteration, 74 minutes in).
+Routing only the ECO's nets among A0's wires was the fourth way that was
+tried. ECO run 1 routed every signal net of its first round again from
+its guides. That left no marker, but it changed the wires of every net,
+and 186 pins on 33 nets came out over 110 ps at SS before its second
+round, of which 12 nets no threshold-voltage swap mended. An earlier
+trial routed the ECO's nets window by window with every other wire held
+as special wiring, which the router checks for spacing but not for the
+end-of-line and corner rules, and left 202 routing and 13 DRC markers
+beside held wires. Routing among kept wires stopped twice with DRT-1231
+at a pin of a cell that the ECO had not touched
+(``seqwin.state_hole_start[3][16]``, pin SE), first with fresh access
+points and then with A0's.
 
 The router raises DRT-1231 when a pin of a net in a routing window has
-none of its access points inside that window. After ECO run 1 the cause
-was taken to be a fresh pin access that gave some classes other access
-points than A0's wires end on, and the ECO now reads A0's access points
-from the database instead. In sign-off run 5 the routing stopped all the
-same, at the same pin (``seqwin.state_hole_start[3][16]``, pin SE, 25
-minutes into the first iteration), on a cell that kept A0's access index
-and points. By the router's source (the worker's net setup), a net with
-kept wires is set up from those wires, so a pin comes into every window
-in which a kept wire meets its shape, and the router stops where none of
-the pin's access points lies in that window. At the pin above, the
-pin's shape crosses a gcell line that its kept M2 wire crosses too, and
-its access point lies on the other side. The routing step therefore also
-routes again, from its guides, every kept net whose wire meets one of
-its pins in another gcell than the pin's preferred access point (2,487
-nets on the first round of sign-off run 5), and leaves the wires of the
-clock nets that meet the rule (19) as they are. With that rule the first
-routing iteration of sign-off run 5 finished without DRT-1231 and left
-8,709 markers; the later iterations have not been run to the end.
+none of its access points inside that window. By the router's source
+(the worker's net setup), a net with kept wires is set up from those
+wires, so a pin comes into every window in which a kept wire meets its
+shape. At the pin above, the kept M2 wire meets the pin's shape across a
+gcell line from its access point (run record "Sign-off run 5"). Routing
+such kept nets again from their guides removes the cause. The router
+leaves wires of this kind on every route, A0's included, so each round
+routes about 2,500 kept nets again, and the clock nets among them (19)
+keep their wires. No clock net's pin met the error in ECO run 2.
 
-Routing every net afresh, as ECO run 1 did, left no marker, but it
-changed the wires of every net, and 186 pins on 33 nets came out over
-110 ps at SS before the second round.
-
-Run times of ECO run 1:
+Run times of ECO run 2 (``make eco`` took 17,384 s in all):
 
 .. list-table::
    :header-rows: 1
@@ -208,24 +191,30 @@ Run times of ECO run 1:
      - run time
      - peak memory
    * - first round: load, setup, transition, hold, placement
-     - 711 s
+     - 816 s
      - 6.8 GB
    * - first round: detailed routing, seven iterations
-     - 8,250 s
-     - 27.8 GB
+     - 7,948 s
+     - 30.4 GB
    * - first round: fill, outputs, extraction
-     - 63 s
+     - 49 s
      - 0.6 GB
-   * - second round: load, setup, transition, hold
-     - 846 s
-     - 8.8 GB
-   * - second round: routing (nothing to route), finish, GDS
-     - 79 s
-     - 0.7 GB
+   * - second round: load, setup, transition, hold, placement
+     - 551 s
+     - 6.8 GB
+   * - second round: detailed routing, seven iterations
+     - 7,861 s
+     - 30.0 GB
+   * - third round: swaps only, nothing to route, finish, GDS
+     - about 450 s
+     - 4.8 GB
 
-The router took its seven iterations from 19,204 markers to 2,765, 1,944,
-34, 4, 4 and 0, much as A0's own route did (18,927 to 0 in 2 h 19 min on
-10 threads).
+The first round's router took its markers from 8,709 to 1,282, 1,046,
+14, 2, 2 and 0, and the second round's from 4,221 to 777, 643, 9, 2, 2
+and 0. Each took about as long as A0's own route (18,927 to 0 in
+2 h 52 min on 10 threads in sign-off run 5), because its first iteration
+visits every routing window of the block and the rerouted kept nets put
+markers in most of them.
 
 What changed
 ------------
@@ -238,30 +227,32 @@ What changed
      - second round
      - remark
    * - added
-     - 193
-     - none
-     - 189 buffers of the transition repair (103 isolating loads, 86 along
-       wires) and 4 hold buffers, 0.33% of A0's cells
+     - 215
+     - 9
+     - 196 buffers of the transition repair and 28 hold buffers, 224 in
+       all, 0.38% of A0's cells
    * - resized
      - 89
-     - none
+     - 3
      - drivers of slow nets, to larger sizes
    * - swapped in threshold voltage
-     - 114
-     - 29
-     - first round: 78 faster for transition, 36 slower for hold; second
-       round: 2 faster for setup, 21 faster for transition, 6 slower for
-       hold
+     - 92
+     - 11
+     - faster for transition and setup, slower for hold
    * - moved
-     - 30
-     - none
-     - all of them resized cells, by 0.41 um on average and 2.05 um at most
+     - 31 by legalization, 15 to a free site of their access class
+     - 1 by legalization, 3 to a free site of their access class
+     - legalization moved resized cells by 0.46 um on average and
+       2.05 um at most; the access moves went at most one row
+       (reports/access_moves.tsv)
 
-The 4 hold buffers (BUFx2_ASAP7_75t_R) take 0.29 um2 of 8,520.6 um2 of
-cells. The first round removed the wires of 930 nets: 470 at cells that
-were added, moved or changed pins, and 460 whose M1, V1 or M2 wires
-crossed such a cell. Its detailed route then routed every signal net
-again, 58,640 in all, clock nets included.
+The third round found nothing to repair and changed nothing. The 28 hold
+buffers (26 of the first round, 2 of the second, BUFx2_ASAP7_75t_R)
+take 2.05 um2 of 8,524.1 um2 of cells. The first round removed the wires
+of 993 nets (480 of them only for crossing a changed cell) and the
+second those of 49, and each round's routing step also routed again the
+kept nets whose wire meets a pin across a gcell line from its access
+point (2,487 and 2,473).
 
 Timing before and after
 -----------------------
@@ -278,51 +269,52 @@ eco-compare``), A0 / B0:
      - TT
      - FF
    * - setup WNS (ps)
-     - +3.1 / +4.1
-     - +138.6 / +135.8
-     - +207.4 / +205.2
+     - +3.1 / +3.2
+     - +138.6 / +136.9
+     - +207.4 / +206.7
    * - hold WNS (ps)
-     - +11.2 / +14.8
-     - +4.6 / +7.8
-     - -4.6 / +2.9
+     - +11.2 / +14.4
+     - +4.6 / +6.9
+     - -4.6 / +1.9
    * - hold failing endpoints
      - 0 / 0
      - 0 / 0
      - 9 / 0
    * - data pins over 110 ps
-     - 2,038 / 88
-     - 78 / 28
-     - 74 / 28
-   * - worst data transition (ps)
-     - 159.7 / 134.8
-     - 126.0 / 125.4
-     - 120.3 / 126.6
+     - 2,038 / 0
+     - 78 / 0
+     - 74 / 0
+   * - worst data transition over 110 ps (ps)
+     - 159.7 / none
+     - 126.0 / none
+     - 120.3 / none
    * - worst clock transition (ps)
-     - 60.0 / 59.9
-     - 50.9 / 50.7
-     - 47.8 / 47.7
+     - 60.0 / 60.0
+     - 50.9 / 50.8
+     - 47.8 / 47.8
 
 No setup endpoint fails in either. In shift mode hold goes from +13.9,
-+6.5 and -0.4 ps to +18.1, +8.5 and +2.9 ps at SS, TT and FF, setup stays
++6.5 and -0.4 ps to +17.9, +8.3 and +3.1 ps at SS, TT and FF, setup stays
 over 800 ps, and the transition figures are those of the functional mode.
 
-After the first round and its routing, the extraction gave +1.9 ps of
-setup at SS, +2.1 ps of hold at FF and 186, 28 and 28 data pins over
-110 ps at SS, TT and FF on 33 nets (worst 134.8 ps): the first round had
-timed the nets that it rewired from placement, and the route changed
-every other net's wires too. The second round's swaps mended 21 of the 33
-nets and brought setup at SS to +4.1 ps. The 88 pins left at SS lie on
-12 nets whose drivers no threshold-voltage swap mends, such as
-``place14602`` and the drivers of ``_93909_/B`` and ``_52528_/A2``.
-Resizing or buffering them needs another detailed route of the block.
+After the first round and its routing, the extraction gave +0.5 ps of
+setup at SS, +1.9 ps of hold at FF and 81 data pins over 110 ps on 15
+nets: the first round had timed the nets that it rewired from placement,
+and the rerouted kept nets changed too. The second round gave 12
+drivers a larger or faster cell, added 7 buffers and swapped one cell to SLVT for setup, and
+after its routing the third round found every data pin under 110 ps,
+setup at SS at +3.2 ps and hold at FF at +1.9 ps. The hold step's 3 ps
+margin was not reached at FF: two swaps and two hold buffers of the
+second round left the worst endpoint at +1.9 ps.
 
 Checks
 ------
 
-``signoff run signoff/gau_b0.toml -j 11 --record`` on B0's database and
-GDS ended in SIGNOFF FAIL: 28 checks passed and electrical failed, with
-antenna (the kit has no rules), rebuilt, levels, faults and record (whose
-figures the run wrote) not applicable.
+``signoff run signoff/gau_b0.toml -j 10 --record`` on B0's database and
+GDS passed every check but one item: the pending row of ECO run 1's
+transition miss, which the run asked to remove since nothing failed under
+it. With the row removed, ``signoff run signoff/gau_b0.toml --release``
+at commit 4f263d2 ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -330,56 +322,60 @@ figures the run wrote) not applicable.
    * - check
      - result
    * - equiv
-     - pass: 137 of 137 outputs and 8,429 of 8,429 registers' next states,
-       clocks and resets proved equal to A0's final netlist
+     - 137 of 137 outputs and 8,429 of 8,429 registers' next states,
+       clocks and resets proved equal to A0's final netlist, and 1,168 of
+       1,168 macro inputs
    * - frozen
-     - pass: logic, clock tree, pins, pin order and outline unchanged;
-       193 cells added, none removed, 232 changed in size or threshold
-       voltage, 30 moved, 29,269 nets wired differently from A0
+     - logic, clock tree, pins, pin order and outline unchanged; 224
+       cells added, none removed, 195 changed in size or threshold
+       voltage, 47 moved, 3,333 nets wired differently from A0
    * - slack
-     - pass: every mode and corner, setup +4.1 ps at SS and hold +2.9 ps
-       at FF at worst
+     - every mode and corner; setup +3.2 ps at SS, hold +1.9 ps at FF at
+       worst
    * - electrical
-     - fail: 88 pins over 110 ps at SS and 28 at TT and FF in both modes,
-       worst 134.8 ps on ``place14602/A``
+     - no pin over 110 ps; worst 109.9 ps at SS (``_78072_/A``), 99.4 ps
+       at TT and 97.8 ps at FF
    * - routing, drc, lvs
-     - pass: no router violation, short or open, and no marker of the
-       kit's deck
+     - no router violation, short or open; no marker of a judged rule of
+       the kit's deck on the 56 of 280 windows that it ran on (28,402
+       markers in 15 rules that stock blocks break too, A0 28,307); the
+       kit has no LVS deck, so LVS traced the GDS's metal to the cells'
+       pins
    * - ir, power
-     - pass: 2.05% on VDD and 1.99% on VSS, 91.6 mW at TT on the workload
+     - 2.05% on VDD and 1.99% on VSS, 91.6 mW at TT on the workload
    * - goals
-     - pass: ``b0_added_cells_pct`` 0.33 (at most 3)
-   * - bench, coverage, mutants, gatesim, rtl, crossings, clocks, sdc and
-       the rest
+     - ``b0_added_cells_pct`` 0.38 (at most 3)
+   * - gatesim
+     - 24 of 24, on A0's final netlist and on B0's
+   * - bench, coverage, mutants, rtl, crossings, clocks, sdc and the rest
      - pass
 
-B0's own checks passed on its final netlist and database: ``make
+Sign-off's shift-mode hold figures (+14.4, +6.9 and +1.9 ps) equal its
+functional ones and are lower than those of ``make eco-compare`` above.
+The cause of the difference has not been looked into.
+
+B0's own checks passed on its final netlist and database (668 s): ``make
 scan-shift`` (16 of 16 chains, 8,425 flops), ``make reset-xcheck`` (834
 cycles, no control output unknown) and ``make eco-targets`` (utilization
-54.7%, SLVT cells 10.1%, hold buffers 1.15% of the cell area with 1,340
-buffers, skew 55.9 ps at SS and 37.6 ps at FF, insertion within 450 ps,
+54.7%, SLVT cells 10.1%, hold buffers 1.17% of the cell area with 1,364
+buffers, skew 55.8 ps at SS and 37.4 ps at FF, insertion within 450 ps,
 all 289 pins in their order). ``make eco-targets-bad`` failed both of its
-bad inputs, as it must: the hold-buffer target against a limit of 1%, and
-the added-cell goal on a copy of B0 with buffers past 3% of A0's cells.
-The hand-off views of B0 (``make views-b0``) were built, and its pin table
-equals A0's.
+bad inputs, as it must: the hold-buffer target against a limit of 1%
+(1.17%), and the added-cell goal on a copy of B0 with buffers past 3% of
+A0's cells (3.40%). The hand-off views of B0 (``make views``) were built,
+and its pin table equals A0's.
 
 Not checked
 -----------
 
-- B0 does not meet its transition limit and is not signed off. The
-  twelve nets left need resizing or buffering. The ECO's present form
-  (three rounds, routing among A0's wires with A0's access points) has
-  run on the block only to its first round's placement step; its routing
-  was tried on the flow's small example design, where the rerouted nets
-  reached 0 markers and 3 of 407 kept wires changed.
-- B0 was built in a clone that held a copy of sign-off run 3's flow
-  outputs, not by one ``make signoff`` from a clean checkout, and its
-  first round's repair and route sessions were started by hand (run
-  record "ECO run 1").
-- Rerouted nets run beside the clock nets, whose wires were routed again
-  too. Nothing bounds the coupling onto the clock beyond the routing
-  rules, though the clock transitions and insertion delays measured above
-  stayed within 1 ps of A0's.
+- B0 was not built by one ``make signoff`` from a clean checkout. Its
+  ECO ran by ``make eco`` in the build folder of sign-off run 5, on A0's
+  database built there from empty.
+- Rerouted nets run beside the clock nets, whose wires were kept.
+  Nothing bounds the coupling onto the clock beyond the routing rules,
+  though the clock transitions and insertion delays measured above stayed
+  within 1 ps of A0's.
+- The hold step's 3 ps margin was not reached at FF (+1.9 ps), and the
+  worst data transition at SS is 0.1 ps under its limit.
 - The SRAM timing views are typical only, so every path through an SRAM,
   the IR drop and the power are estimates.

@@ -36,8 +36,8 @@ both instances:
 - Bring each instance's ``clk_core`` to the middle of its south edge. The
   block builds its own tree from that pin, and at SS A0's registers are
   reached 305.4 to 361.2 ps after it and the SRAM clock pins 355.1 to
-  369.9 ps after it (``make check-targets``). In B0 they are 304.6 to
-  360.5 ps and 354.5 to 369.3 ps (``make eco-targets`` on ECO run 1's
+  369.9 ps after it (``make check-targets``). In B0 they are 305.1 to
+  360.9 ps and 354.9 to 369.7 ps (``make eco-targets`` on ECO run 2's
   database). The Liberty views carry this latency in their arcs.
 - Feed each instance's 13 VDD and 13 VSS straps from M8 (see Supplies).
 
@@ -510,6 +510,7 @@ one). None is committed.
 
 The SRAMs have typical views only, so every arc of the Liberty views that
 passes through an SRAM is an estimate at SS and FF. Both sets were built
-from ECO run 1's build folder, A0's from sign-off run 3's database and
-B0's from ECO run 1's, which is not signed off (KINKAJOU-GAU B0 change).
-B0's pin table equals A0's.
+by ``make views`` (361 s on 4 jobs) in the build folder of release 1.0,
+A0's from sign-off run 5's database and B0's from ECO run 2's, both
+signed off (KINKAJOU-GAU B0 change). B0's pin table is byte for byte
+A0's.

@@ -204,6 +204,14 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 14,000
+   * - :doc:`eco_2_b0` (ECO run 2)
+     - B0: three ECO rounds on sign-off run 5's database, routed among A0's wires, fill and extraction; SIGNOFF PASS at release
+     - 3.2
+     - 0
+     - 1.9
+     - 0
+     - 0
+     - 13,909
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3
@@ -213,9 +221,9 @@ router's violations. Area is report_design_area's, cells and macros.
      - not routed
      - 13,265
 
-ECO run 1 is B0's ECO (eco/) on A0's database, and its row gives B0's
-slack under B0's constraints as sign-off timed it, cells and macros for
-area. :doc:`synth_sizes` gives the cell counts at 40, 48 and 56 channels. The
+ECO runs 1 and 2 are B0's ECO (eco/) on A0's database, and their rows
+give B0's slack under B0's constraints as sign-off timed it, cells and
+macros for area. :doc:`synth_sizes` gives the cell counts at 40, 48 and 56 channels. The
 placement picture of route run 1 is place.png: macros in yellow, flops in blue,
 other cells in green, taps in grey and signal pins in red. The routed
 picture of route run 5 after its last repair is route.png: macros in gold,

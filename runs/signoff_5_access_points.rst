@@ -165,4 +165,5 @@ Not run
 The routing step past its first iteration with the new rule, the later
 steps, B0's second and third rounds, its sign-off and own checks, and the
 hand-off views were not run to the end on this build. B0's figures
-in the README and in signoff/pending remain those of ECO run 1.
+in the README and in signoff/pending remain those of ECO run 1. They
+were run in the same build folder afterwards, as ECO run 2.
