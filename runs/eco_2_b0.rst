@@ -162,6 +162,20 @@ and ``eco-targets-bad`` failed both bad inputs::
 ``make -j4 views`` built the views of A0 and B0 in 361 s, and their pin
 tables are the same file byte for byte.
 
+Release
+-------
+
+At commit 4f263d2, in the same build folder, ``signoff run --release``
+ran on both configurations side by side on 7 jobs each::
+
+    SIGNOFF PASS gau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release a0: 1630.51 s
+    SIGNOFF PASS gau_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    release b0: 1724.79 s
+
+Both compared their main figures with runs/signoff.csv (record: 18 of
+18 and 19 of 19 items passed). Release 1.0 is commit 4f263d2.
+
 What was not run
 ----------------
 

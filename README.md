@@ -11,21 +11,20 @@ clock tree, taps and repair buffers.
 
 ![routed database after the last repair: macros, cell rows, M3 and M4, pins](runs/route.png)
 
-A0 is signed off. Sign-off run 3 built it from an empty build folder to
-GDS, `signoff run` ended SIGNOFF PASS in both modes at SS, TT and FF with
-the lock compared, and the project's own checks passed, each failing on
-its bad input. Sign-off runs 4 and 5 built it again from an empty build
-folder on replaced build machines and repeated every recorded figure with
-SIGNOFF PASS; in sign-off run 5, at commit 9c7342c, the own checks passed
-too. B0 is not signed off: ECO run 1 took it to GDS on sign-off run 3's
-database, and `signoff run signoff/gau_b0.toml` there fails only on 88
-data pins over the new 110 ps transition limit at SS (28 at TT and FF);
-setup, hold, equivalence to A0, the frozen logic, tree, pins and outline,
-routing, DRC and LVS pass. The ECO's current form, which routes only its
-own nets among A0's wires, stopped in its first routing step in sign-off
-run 5 on the router's DRT-1231. With the fix that followed, its first
-routing iteration passed, but `make signoff` has not built B0 to the end
-at this commit. Release 1.0 has not been made (see Open work).
+A0 and B0 are signed off, and release 1.0 is commit 4f263d2. A0 was
+built from an empty build folder to GDS in sign-off run 5 and ended
+SIGNOFF PASS with the project's own checks passing (sign-off runs 3 and 4
+gave the same figures). B0, the timing ECO of the late change, was built
+on that database in the same build folder by ECO run 2, with three rounds
+that route the nets they change among A0's wires. At commit 4f263d2
+`signoff run --release` ended SIGNOFF PASS on both configurations (A0
+29 checks passed in 1,631 s, B0 30 in 1,725 s, side by side), and
+B0's own checks passed on its final netlist and database (run record
+"ECO run 2: B0 routed among A0's wires"). A0 and B0 were not built by one
+`make signoff` from one clean checkout: A0's stages come from sign-off run
+5 (commits 90c2c28 and 9c7342c) and B0's from `make eco` at commit
+6f8797b in the same build folder, where a stage reruns only when the
+content of its inputs changes.
 
 ## Documents
 
@@ -49,7 +48,9 @@ commits do not change A0's RTL, constraints or flow stages; they add B0's
 files, bench runs and the records. Sign-off runs 4 and 5 repeated every
 figure that runs/signoff.csv records; in sign-off run 5 (commit 9c7342c)
 gate-level simulation passed 24 of 24 items with the bench's
-`reset_bypass` run in it.
+`reset_bypass` run in it. The release run at commit 4f263d2 (`signoff run
+signoff/gau.toml --release` on sign-off run 5's build) ended SIGNOFF PASS
+with every recorded figure within its bounds.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -91,27 +92,30 @@ head candidates in each FIFO and brings 48 channels to 53,200 cells.
 
 B0 adopts 10 ps of hold uncertainty and a 110 ps transition limit (the
 late change) as a timing ECO on A0's routed database. Every figure in this
-table comes from ECO run 1 (run record "ECO run 1: B0 on sign-off run 3's
-database"): `make eco` at commit 8651660 on sign-off run 3's final
-database, then `signoff run signoff/gau_b0.toml -j 11 --record` and B0's
-own checks on its result. That run ended SIGNOFF FAIL with 28 checks passed
-and electrical failed; its row now stands in signoff/pending, under which
-`signoff run --only electrical` reads the check as open. B0's change summary is doc/b0_change.rst.
+table comes from ECO run 2 (run record "ECO run 2: B0 routed among A0's
+wires"): `make eco THREADS=10` at commit 6f8797b on sign-off run 5's final
+database, `signoff run signoff/gau_b0.toml -j 10 --record` and B0's own
+checks on its result, and `signoff run signoff/gau_b0.toml --release` at
+commit 4f263d2, which ended SIGNOFF PASS. B0's change summary is
+doc/b0_change.rst.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup slack, func, SS / TT / FF | not negative | +4.1 / +135.8 / +205.2 ps | `signoff` slack |
-| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +14.8 / +7.8 / +2.9 ps | `signoff` slack |
-| hold slack, shift, SS / TT / FF | not negative | +18.1 / +8.5 / +2.9 ps | `signoff` slack |
-| max transition, data, SS / TT / FF | 110 ps | 88 / 28 / 28 pins over, worst 134.8 ps (A0: 2,038 / 78 / 74) | `signoff` electrical, fails |
-| max transition, clock nets | 110 ps | 59.9 ps at SS | `make eco-compare` |
-| equivalence to A0's final netlist | proved | every output and register | `signoff` equiv |
+| setup slack, func, SS / TT / FF | not negative | +3.2 / +136.9 / +206.7 ps | `signoff` slack |
+| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +14.4 / +6.9 / +1.9 ps | `signoff` slack |
+| setup and hold, shift | not negative | setup +808.1 ps at SS, hold +1.9 ps at FF | `signoff` slack |
+| max transition, data, SS / TT / FF | 110 ps | no pin over; worst 109.9 / 99.4 / 97.8 ps (A0: 2,038 / 78 / 74 pins over) | `signoff` electrical |
+| max transition, clock nets | 110 ps | 60.0 ps at SS | `make eco-compare` |
+| equivalence to A0's final netlist | proved | 137 of 137 outputs, 8,429 of 8,429 registers | `signoff` equiv |
 | function, clock tree, pins, pin order, outline | frozen | 0 changes each | `signoff` frozen |
-| added cells | under 3% of A0's 58,400 | 193 (0.33%) | `signoff` goals |
-| hold buffers | under 10% of cell area | 1.15% (1,340 buffers) | `make eco-targets` |
-| cells changed | resized, swapped or moved only | 89 resized, 143 swapped in threshold voltage, 30 moved, none removed | `signoff` frozen |
-| routing rules, DRC, LVS | clean | clean (every net routed again; 29,269 wired differently from A0) | `signoff` routing, drc, lvs |
+| added cells | under 3% of A0's 58,400 | 224 (0.38%) | `signoff` goals |
+| hold buffers | under 10% of cell area | 1.17% (1,364 buffers, 28 of them added) | `make eco-targets` |
+| cells changed | resized, swapped or moved only | 195 resized or swapped in threshold voltage, 47 moved, none removed | `signoff` frozen |
+| routing rules, DRC, LVS | clean | clean (3,333 nets wired differently from A0) | `signoff` routing, drc, lvs |
+| IR drop, VDD / VSS; power at TT | 3%; none set | 2.05% / 1.99%; 91.6 mW | `signoff` ir, power |
+| gate-level simulation | every test, A0's final and B0's final netlist | 24 of 24 | `signoff` gatesim |
 | scan shift, reset X-check | as A0 | 16 of 16 chains, 834 cycles clean | `make scan-shift`, `reset-xcheck` on B0's netlist |
+| utilization, SLVT share, skew at SS | as A0 | 54.7%, 10.1%, 55.8 ps | `make eco-targets` |
 
 ## Tools
 
@@ -172,9 +176,10 @@ database. The checks below fail on their bad inputs once, on A0, and
 `eco-targets-bad` on B0. With `RECORD=1` the run renews runs/signoff.csv,
 against which `signoff` compares its main figures. A0's part took 4 h
 13 min on 10 threads in sign-off run 3, 2 h 23 min of it in detailed
-routing; B0's ECO took about 2 h 45 min in ECO run 1, 2 h 18 min of it in
-detailed routing on 12 threads at 27.8 GB. The whole target, with B0 in
-it, has not yet been run from a clean checkout. `make release` runs both
+routing; B0's ECO took 4 h 50 min in ECO run 2, two detailed routes of
+2 h 12 min each on 12 threads at 30 GB. The whole target, A0 and B0 in one
+run, has not been run from a clean checkout; A0 and B0 of release 1.0
+were built in one build folder in two steps (see above). `make release` runs both
 configurations with `--release`, on the builds of `make signoff`.
 
 | target | checks | bad input |
@@ -211,7 +216,8 @@ in the GDS.
   second lookup, saved about 2,800 cells in a trial and has not been
   combined with the port-word wait.
 - Margins: A0's setup at SS passes by 3.1 ps after the last repair and
-  hold at FF by 0.4 ps; B0's by 4.1 ps and 2.9 ps.
+  hold at FF by 0.4 ps; B0's by 3.2 ps and 1.9 ps, and B0's worst data
+  transition at SS is 109.9 ps against 110 ps.
 - Detailed routing takes 2 h 51 min on 10 threads against the hour aimed
   at. The first iteration is led by M2 end-of-line keep-out at cell pins
   (6,228 of 18,927 markers in route run 5); padding kept through detailed
@@ -219,36 +225,21 @@ in the GDS.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- B0 is not signed off: 88, 28 and 28 data pins at SS, TT and FF stay
-  over 110 ps (worst 134.8 ps on `place14602/A`), on 12 nets whose
-  drivers no threshold-voltage swap mends after the first round's route
-  (signoff/pending, ECO run 1, the best routed B0). ECO run 1 routed every
-  signal net again, which changed every net's wires and left 186 pins over
-  at SS before its second round. Three other ways of routing only the
-  ECO's nets have been tried: window by window with the other wires held
-  (markers beside the held wires), among A0's kept wires with fresh access
-  points (DRT-1231, ECO run 1), and among A0's kept wires with A0's access
-  points read from the database (DRT-1231 at the same untouched pin,
-  `seqwin.state_hole_start[3][16]`/SE, 25 minutes into the first
-  iteration, sign-off run 5). The last shows that the access points were
-  not the cause. By the router's source, a kept wire that meets a pin's
-  shape brings the pin into that routing window, and the router stops
-  when none of the pin's access points lies in the window; at that pin
-  the kept M2 wire meets the pin's shape across a gcell line from the
-  access point (run record "Sign-off run 5"). The routing step now routes
-  such kept nets again from their guides (2,487 nets, clock nets aside),
-  and with that its first iteration finished without DRT-1231 and with
-  8,709 markers; the later iterations and rounds have not been run to the
-  end. The ECO's repair step of
-  sign-off run 5 left no data pin over 110 ps by its estimate, hold at FF
-  +2.0 ps and setup at SS +3.1 ps, with 215 cells added (0.37%).
+- B0's ECO takes 4 h 50 min, most of it in two detailed routes of the
+  whole block (2 h 12 min each on 12 threads). The router raises DRT-1231
+  where a kept wire meets a pin's shape across a gcell line from the pin's
+  access point, so each round routes about 2,500 such kept nets again
+  from their guides, and the first iteration visits every routing window.
+  A route confined to the windows that the change touches has not been
+  tried.
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
   in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
   report. A0's script is left as it is, so that A0 rebuilds unchanged.
-- Release 1.0 is not made: B0 has not been built to the end by `make
-  signoff` at this commit, and B0's misses stand. The hand-off
-  views were built from A0's and B0's databases of ECO run 1's build
-  folder.
+- Release 1.0 was not built by one `make signoff` from a clean checkout,
+  which would take about 9 h with both detailed routes of B0; A0 and B0
+  were built in one build folder in two steps, and the release runs
+  judged both at commit 4f263d2. The hand-off views were built from those
+  databases with `make views`.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
@@ -276,7 +267,8 @@ in the GDS.
   and with `test_mode` high it expects ready at edge 34 after the release
   instead of 36. The lost reset puts the read that P2 held on `egr_desc`
   three edges after the reset edge. The run uses no channel because of
-  the weakness below. It has not yet run in gate-level simulation.
+  the weakness below. It passed gate-level simulation on the synthesized
+  and the final netlist in sign-off run 5.
 - A probe found that descriptor traffic with `test_mode` high is not
   defined. `test_mode` opens every clock gate, and a channel's clock gate
   is the only write enable of its registers. Every channel register
