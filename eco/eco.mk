@@ -29,8 +29,8 @@ ECO_PREVIOUS_2 = $(ECO_BUILD)/1
 ECO_PREVIOUS_3 = $(ECO_BUILD)/2
 ECO_SWAPS_ONLY_3 = 1
 
-# The router holds every wire of the block in memory, 28 GB at 12 threads.
-ECO_ROUTE_THREADS = 12
+# The router holds every wire of the block in memory, 30 GB at 12 threads.
+ECO_ROUTE_THREADS = 14
 
 ECO_SOURCES = eco/eco.tcl eco/procs.tcl flow/open.tcl flow/wire_rc.tcl constraints/gau_func_b0.sdc constraints/gau_func.sdc
 ECO_COMMON = eco/eco.mk flow/config.mk

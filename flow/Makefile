@@ -6,7 +6,6 @@ include flow/route.mk
 SHELL := /bin/bash
 export FLOW_BUILD ?= build/flow
 THREADS ?= 8
-OPENROAD = nice openroad -exit -no_init -threads $(THREADS)
 ORFS_WORK = $(abspath $(FLOW_BUILD))/orfs
 ORFS_RESULTS = $(ORFS_WORK)/results/asap7/$(DESIGN_NAME)/base
 ORFS_REPORTS = $(ORFS_WORK)/reports/asap7/$(DESIGN_NAME)/base
@@ -19,10 +18,15 @@ inputs = $(shell mkdir -p $(SUMS) && sum=$$(cat $(2) | md5sum) && \
   if [ "$$(cat $(SUMS)/$(1) 2>/dev/null)" != "$$sum" ]; then echo "$$sum" > $(SUMS)/$(1); fi)$(SUMS)/$(1)
 STAGE_COMMON = flow/open.tcl flow/wire_rc.tcl flow/config.mk
 
+# stage script, thread count if not THREADS
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	set -o pipefail; env time -f '$(1): %e s, %M kB' $(OPENROAD) flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+	set -o pipefail; env time -f '$(1): %e s, %M kB' nice openroad -exit -no_init -threads $(or $(2),$(THREADS)) \
+	  flow/$(1).tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 endef
+
+# Detailed routing runs with nothing beside it: 27.4 GB at 10 threads.
+ROUTE_THREADS = 14
 
 .PHONY: flow-synth flow-floorplan flow-pdn flow-scan flow-global flow-stitch flow-repair flow-place flow-timing
 .PHONY: flow-cts flow-cts-repair flow-grt flow-route flow-route-repair flow-final flow-gds
@@ -94,7 +98,7 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_2_repair.odb $(call inputs,global_rou
 	$(call stage,global_route)
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call inputs,detail_route,flow/detail_route.tcl flow/route.mk $(STAGE_COMMON))
-	$(call stage,detail_route)
+	$(call stage,detail_route,$(ROUTE_THREADS))
 
 $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(call inputs,route_spef,flow/route_spef.tcl $(STAGE_COMMON))
 	$(call stage,route_spef)
