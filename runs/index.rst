@@ -212,6 +212,14 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 13,909
+   * - :doc:`release_build` (release build)
+     - A0 from an empty build folder at 14 routing threads, SIGNOFF PASS (lock not compared); B0's ECO through round 1, round 2 routing
+     - 3.1
+     - 0
+     - 0.4
+     - 0
+     - 0
+     - 14,000
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3

@@ -26,6 +26,16 @@ B0's own checks passed on its final netlist and database (run record
 6f8797b in the same build folder, where a stage reruns only when the
 content of its inputs changes.
 
+A release build by one `make signoff THREADS=10 RECORD=1` from an empty
+build folder (run record "Release build: A0 and B0 from an empty build
+folder", commit 5675abc) is under way. A0's part ended SIGNOFF PASS
+(27 checks; the lock was not compared, since the clone had no lock folder
+beside it), with every stage log and detailed-routing iteration equal to
+sign-off run 5's, and B0's ECO has repeated ECO run 2 through its first
+round. The second round's routing, the third round, B0's sign-off, the
+own checks and the release runs have not run yet; the same command goes
+on from the stage it stopped in.
+
 ## Documents
 
 | document | contents |
@@ -176,7 +186,8 @@ database. The checks below fail on their bad inputs once, on A0, and
 `eco-targets-bad` on B0. With `RECORD=1` the run renews runs/signoff.csv,
 against which `signoff` compares its main figures. A0's part took 4 h
 13 min on 10 threads in sign-off run 3, 2 h 23 min of it in detailed
-routing; B0's ECO took 4 h 50 min in ECO run 2, two detailed routes of
+routing, and 3 h 30 min in the release build with detailed routing on 14
+threads (2 h 13 min, the same iterations); B0's ECO took 4 h 50 min in ECO run 2, two detailed routes of
 2 h 12 min each on 12 threads at 30 GB. The whole target, A0 and B0 in one
 run, has not been run from a clean checkout; A0 and B0 of release 1.0
 were built in one build folder in two steps (see above). `make release` runs both
@@ -235,11 +246,13 @@ in the GDS.
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
   in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
   report. A0's script is left as it is, so that A0 rebuilds unchanged.
-- Release 1.0 was not built by one `make signoff` from a clean checkout,
-  which would take about 9 h with both detailed routes of B0; A0 and B0
-  were built in one build folder in two steps, and the release runs
-  judged both at commit 4f263d2. The hand-off views were built from those
-  databases with `make views`.
+- Release 1.0 was not built by one `make signoff` from a clean checkout;
+  A0 and B0 were built in one build folder in two steps, and the release
+  runs judged both at commit 4f263d2. The hand-off views were built from
+  those databases with `make views`. With detailed routing on 14 threads
+  the whole target takes about 7 h 30 min (A0 3 h 30 min, the ECO's two
+  routes 1 h 45 min each), longer than one working session, so the
+  release build above goes on across two.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
