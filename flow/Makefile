@@ -51,10 +51,13 @@ flow-final: $(FLOW_BUILD)/6_final.odb
 flow-gds: $(FLOW_BUILD)/6_final.gds
 
 # synthesis
-# abc hangs with a long TMPDIR.
+# abc hangs with a long TMPDIR. The flow's Makefile names its netlist and
+# SDC as two targets of one rule, so under a parallel make it runs two
+# yosys sessions in one folder, and one of them can read the other's
+# half-written mem.json; -j1 keeps it to one.
 $(FLOW_BUILD)/1_synth.v: $(call inputs,synth,$(VERILOG_FILES) flow/config.mk)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
-	set -o pipefail; TMPDIR=/tmp env time -f 'synth: %e s, %M kB' nice $(MAKE) -f $(FLOW_HOME)/Makefile \
+	set -o pipefail; TMPDIR=/tmp env time -f 'synth: %e s, %M kB' nice $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE)' synth 2>&1 | tee $(FLOW_BUILD)/logs/synth.log
 	cp $(ORFS_REPORTS)/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
