@@ -213,7 +213,7 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 13,909
    * - :doc:`release_build` (release build)
-     - A0 from an empty build folder at 14 routing threads, SIGNOFF PASS (lock not compared); B0's ECO through round 1, round 2 routing
+     - two attempts from an empty build folder: A0 to GDS at 14 routing threads, SIGNOFF PASS (second attempt with the lock compared, 28 checks); B0's ECO through round 2's repair (first attempt, folder lost) and in round 1's routing (second)
      - 3.1
      - 0
      - 0.4

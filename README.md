@@ -28,13 +28,16 @@ content of its inputs changes.
 
 A release build by one `make signoff THREADS=10 RECORD=1` from an empty
 build folder (run record "Release build: A0 and B0 from an empty build
-folder", commit 5675abc) is under way. A0's part ended SIGNOFF PASS
-(27 checks; the lock was not compared, since the clone had no lock folder
-beside it), with every stage log and detailed-routing iteration equal to
-sign-off run 5's, and B0's ECO has repeated ECO run 2 through its first
-round. The second round's routing, the third round, B0's sign-off, the
-own checks and the release runs have not run yet; the same command goes
-on from the stage it stopped in.
+folder") is under way in its second attempt; the first lost its build
+folder between sessions. The command stopped in synthesis at first:
+synthesis ran two yosys sessions in one folder under the command's
+parallel make, and one failed (fixed in commit de68cf7). A0 was then
+built as the own checks' prerequisite, with every detailed-routing
+iteration equal to sign-off run 5's, and the command, started again at
+de68cf7 in the same folder, ended A0's sign-off SIGNOFF PASS with 28
+checks and the lock compared. B0's ECO has repeated ECO run 2's first
+repair and is routing. The rest of B0's ECO, B0's sign-off, the own checks
+and the release runs have not run yet.
 
 ## Documents
 
@@ -160,12 +163,13 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-9c7342c (later commits change the ECO's routing step, documents, records
-and signoff/pending), run under `env -i` with an empty HOME and
-`THREADS=4` beside a 10-thread detailed route, passed `.ci/run` in
-26 min 45 s. A trial of commit 6f4cdc1 in the same way took 27 min 20 s,
-flow synthesis (6.6 min) and repair (10.9 min) the most. An earlier
-trial of commit 81b8ee3 on 8 threads took 29 min 59 s.
+de68cf7 (later commits change documents and records), run under `env -i`
+with an empty HOME and `THREADS=4` beside the ECO's 14-thread detailed
+route, passed `.ci/run` in 25 min 31 s, flow repair (10.1 min) and
+synthesis (5.4 min) the most. Before that commit, synthesis ran two yosys
+sessions side by side under `make test`'s `-j2`; a trial of commit
+27043c4 the same way, beside A0's global placement, passed in 25 min 37 s
+with synthesis at 7.1 min.
 
 CI's global placement is not timing-driven (`PLACE_TIMING_DRIVEN=0`), so
 CI checks the constraints, legality, supplies, floorplan and scan chains of
@@ -186,11 +190,15 @@ database. The checks below fail on their bad inputs once, on A0, and
 `eco-targets-bad` on B0. With `RECORD=1` the run renews runs/signoff.csv,
 against which `signoff` compares its main figures. A0's part took 4 h
 13 min on 10 threads in sign-off run 3, 2 h 23 min of it in detailed
-routing, and 3 h 30 min in the release build with detailed routing on 14
-threads (2 h 13 min, the same iterations); B0's ECO took 4 h 50 min in ECO run 2, two detailed routes of
-2 h 12 min each on 12 threads at 30 GB. The whole target, A0 and B0 in one
-run, has not been run from a clean checkout; A0 and B0 of release 1.0
-were built in one build folder in two steps (see above). `make release` runs both
+routing, and 3 h 30 min to 3 h 40 min in the two release-build attempts
+with detailed routing on 14 threads (2 h 13 min and 2 h 36 min, the same
+iterations). B0's ECO took 4 h 50 min in ECO run 2, two detailed routes
+of 2 h 12 min each on 12 threads at 30 GB. The whole target, A0 and B0 in
+one run, has not been run from a clean checkout to its end; A0 and B0 of
+release 1.0 were built in one build folder in two steps (see above).
+Synthesis calls the flow's Makefile with `-j1`: that Makefile builds the
+netlist and its SDC by one rule with two targets, which a parallel make
+runs twice at once. `make release` runs both
 configurations with `--release`, on the builds of `make signoff`.
 
 | target | checks | bad input |
@@ -241,8 +249,15 @@ in the GDS.
   where a kept wire meets a pin's shape across a gcell line from the pin's
   access point, so each round routes about 2,500 such kept nets again
   from their guides, and the first iteration visits every routing window.
-  A route confined to the windows that the change touches has not been
-  tried.
+  A probe (a Tcl script run by hand, not kept in the repository) on A0's
+  final database of the release build's second attempt counted 2,572 such kept nets by the ECO's rule. A narrower rule, which
+  looks only at wire ends that lie on a pin and accepts any access point
+  that a cell of the same class uses at that pin or where one of the
+  net's vias lands on it, still counts 2,267, so it would save little.
+  The router's whole set of access points per class, which would decide
+  exactly, cannot be read through the Tcl or Python bindings (both return
+  an unwrapped vector). A route confined to the windows that the change
+  touches has not been tried.
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
   in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
   report. A0's script is left as it is, so that A0 rebuilds unchanged.
@@ -250,9 +265,11 @@ in the GDS.
   A0 and B0 were built in one build folder in two steps, and the release
   runs judged both at commit 4f263d2. The hand-off views were built from
   those databases with `make views`. With detailed routing on 14 threads
-  the whole target takes about 7 h 30 min (A0 3 h 30 min, the ECO's two
-  routes 1 h 45 min each), longer than one working session, so the
-  release build above goes on across two.
+  the whole target takes about 7 h 45 min (A0 3 h 30 min to 3 h 40 min,
+  the ECO's two routes 1 h 45 min or more each), longer than one working
+  session. The release build can end only if its build folder survives
+  from one session to the next, which it did not after the first attempt;
+  a shorter ECO route is the way to a build that fits one session.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
