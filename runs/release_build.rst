@@ -132,8 +132,10 @@ The first round's repair took 1,023 s beside A0's sign-off, and its log
 repeats ECO run 2's figures (2,038 data pins over 110 ps and hold -4.6 ps
 at FF under B0's constraints before it; 215 cells added, 89 resized, 92
 swapped, 31 moved; 993 nets touched). Its routing step counted the same
-2,487 kept nets to route again, and its first iteration left 8,709
-markers, as in ECO run 2.
+2,487 kept nets to route again, and its first four iterations left
+8,709, 1,282, 1,046 and 14 markers, as in ECO run 2, in about 1 h 35 min
+on 14 threads (the CI trial ran beside it for 25 minutes). The route was
+still running when this record was last written.
 
 Not yet run
 -----------

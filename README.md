@@ -36,7 +36,7 @@ built as the own checks' prerequisite, with every detailed-routing
 iteration equal to sign-off run 5's, and the command, started again at
 de68cf7 in the same folder, ended A0's sign-off SIGNOFF PASS with 28
 checks and the lock compared. B0's ECO has repeated ECO run 2's first
-repair and is routing. The rest of B0's ECO, B0's sign-off, the own checks
+repair and the first four iterations of its route. The rest of B0's ECO, B0's sign-off, the own checks
 and the release runs have not run yet.
 
 ## Documents
