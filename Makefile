@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF = signoff run signoff/gau.toml -j $(THREADS)
 SIGNOFF_B0 = signoff run signoff/gau_b0.toml -j $(THREADS)
 
-.PHONY: test rtl-checks bench mutants coverage reference model signoff signoff-a0 signoff-b0 release clean
+.PHONY: test rtl-checks bench mutants coverage reference model signoff signoff-a0 signoff-b0 checks-a0 checks-b0 release clean
 .SECONDARY:
 
 # The test command of CI. The RTL checks run beside the flow, so the two
@@ -72,22 +72,28 @@ B0_CHECKS = scan-shift reset-xcheck eco-targets eco-targets-bad
 B0_NETLIST = SCAN_NETLIST=$(ECO_FINAL).v SCAN_BUILD=build/scan_b0 XCHECK_NETLIST=$(ECO_FINAL).v XCHECK_BUILD=build/xcheck_b0
 
 # Sign-off from a clean checkout, outside CI: A0's flow to GDS and B0's ECO
-# on it, the whole command on each in both modes, then the project's own
+# on it, the whole command on each in both modes, and the project's own
 # checks on each final netlist and database, and once on their bad inputs.
-# A0's sign-off runs while B0's ECO builds. It takes hours. RECORD=1 renews
-# runs/signoff.csv from this run's figures.
+# A0's sign-off and own checks run while B0's ECO builds, and B0's own
+# checks beside its sign-off. It takes hours. RECORD=1 renews
+# runs/signoff.csv from this run's figures, and RELEASE=1 judges both with
+# the release bars.
+SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+
 signoff:
-	status=0; \
-	$(MAKE) -k -j2 signoff-a0 signoff-b0 || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	$(MAKE) -k $(B0_CHECKS) $(B0_NETLIST) || status=1; \
-	exit $$status
+	$(MAKE) -k -j4 signoff-a0 signoff-b0 checks-a0 checks-b0
 
 signoff-a0: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/route.png
-	$(SIGNOFF) $(if $(RECORD),--record) --out build/signoff/gau
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/gau
 
 signoff-b0: $(ECO_FINAL).gds $(ECO_BUILD)/compare.txt
-	$(SIGNOFF_B0) $(if $(RECORD),--record) --out build/signoff/gau_b0
+	$(SIGNOFF_B0) $(SIGNOFF_FLAGS) --out build/signoff/gau_b0
+
+checks-a0: $(FLOW_BUILD)/6_final.gds
+	$(MAKE) -j1 -k $(OWN_CHECKS)
+
+checks-b0: $(ECO_FINAL).gds
+	$(MAKE) -j1 -k $(B0_CHECKS) $(B0_NETLIST)
 
 # the release bars, on the builds of make signoff
 release:
