@@ -314,7 +314,12 @@ Checks
 GDS passed every check but one item: the pending row of ECO run 1's
 transition miss, which the run asked to remove since nothing failed under
 it. With the row removed, ``signoff run signoff/gau_b0.toml --release``
-at commit 4f263d2 ended SIGNOFF PASS.
+at commit 4f263d2 ended SIGNOFF PASS. The release build (runs, record
+"Release build: A0 and B0 from an empty build folder") built B0 again
+from an empty build folder by ``make signoff THREADS=10 RELEASE=1`` at
+commit e8318de, with every count of the ECO's logs and every figure of
+``make eco-compare`` equal to ECO run 2's, and its sign-off with the
+release bars ended SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -368,9 +373,6 @@ and its pin table equals A0's.
 Not checked
 -----------
 
-- B0 was not built by one ``make signoff`` from a clean checkout. Its
-  ECO ran by ``make eco`` in the build folder of sign-off run 5, on A0's
-  database built there from empty.
 - Rerouted nets run beside the clock nets, whose wires were kept.
   Nothing bounds the coupling onto the clock beyond the routing rules,
   though the clock transitions and insertion delays measured above stayed

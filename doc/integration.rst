@@ -510,7 +510,6 @@ one). None is committed.
 
 The SRAMs have typical views only, so every arc of the Liberty views that
 passes through an SRAM is an estimate at SS and FF. Both sets were built
-by ``make views`` (361 s on 4 jobs) in the build folder of release 1.0,
-A0's from sign-off run 5's database and B0's from ECO run 2's, both
-signed off (KINKAJOU-GAU B0 change). B0's pin table is byte for byte
-A0's.
+by ``make views`` (140 s on 4 jobs) in the build folder of release 1.0,
+from the final databases of A0 and B0 that its release build signed off.
+B0's pin table is byte for byte A0's.

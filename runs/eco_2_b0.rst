@@ -174,7 +174,11 @@ ran on both configurations side by side on 7 jobs each::
     release b0: 1724.79 s
 
 Both compared their main figures with runs/signoff.csv (record: 18 of
-18 and 19 of 19 items passed). Release 1.0 is commit 4f263d2.
+18 and 19 of 19 items passed). Release 1.0 was named at commit 4f263d2
+then; the release build (record "Release build: A0 and B0 from an empty
+build folder") later built both from an empty build folder, A0 by
+``make flow-gds`` at commit 3a3d58c and B0 by ``make signoff RELEASE=1``
+at commit e8318de, which became release 1.0.
 
 What was not run
 ----------------

@@ -213,7 +213,7 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 13,909
    * - :doc:`release_build` (release build)
-     - two attempts from an empty build folder: A0 to GDS at 14 routing threads, SIGNOFF PASS (second attempt with the lock compared, 28 checks); B0's ECO through round 2's repair (first attempt, folder lost) and in round 1's routing (second)
+     - release 1.0 (third attempt, commit e8318de): A0 and B0 from an empty build folder, both SIGNOFF PASS with the release bars and every recorded figure repeated; the first two attempts lost their build folders
      - 3.1
      - 0
      - 0.4

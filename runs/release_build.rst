@@ -1,13 +1,143 @@
 Release build: A0 and B0 from an empty build folder
 ===================================================
 
-The release is to come from one ``make signoff THREADS=10 RECORD=1`` run
-in a clone with an empty build folder. The build is longer than a working
-session, so the session's end stops it. The same command at a commit with
-the same stage inputs goes on from the stage it stopped in, since a stage
-reruns only when the content of its inputs changes, but only while the
-build folder survives. Two attempts have been made. This record is
-written as the run goes.
+Release 1.0 comes from one build of A0 and B0 in a clone with an empty
+build folder, ended by ``make signoff THREADS=10 RELEASE=1``: A0's flow to
+GDS, B0's ECO on A0's final database, ``signoff run --release`` on both
+configurations and the project's own checks on both. A stage reruns only
+when the content of its inputs changes, so the same command at a commit
+with the same stage inputs goes on from the stage that an earlier
+invocation reached, as long as the build folder survives. The first two
+attempts lost their build folders between working sessions, since the
+build took longer than a session on the machine of the day. The third
+ended.
+
+Third attempt: release 1.0
+--------------------------
+
+The build machine had been replaced again, by a faster one (15 cores of
+an AMD EPYC), and its build folder was empty. A clone of commit 3a3d58c
+ran ``make flow-gds THREADS=10``. Commit e8318de then changed only the
+``signoff`` recipe of the Makefile, which now runs A0's own checks
+beside B0's ECO and B0's beside its sign-off and takes ``RELEASE=1``, and
+``make signoff THREADS=10 RELEASE=1`` at e8318de in the same folder kept
+every A0 stage by the content of its inputs and built and judged the
+rest. A CI trial shared the machine for 16 minutes of A0's detailed
+route, and a routing trial of the ECO (below) ran at low priority beside
+B0's sign-off.
+
+A0
+~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+   * - synthesis
+     - 112 s
+   * - floorplan, power grid, scan swap
+     - 14 s, 14 s, 16 s
+   * - global placement, stitch, repair, detailed placement
+     - 824 s, 16 s, 53 s, 27 s
+   * - timing repair, clock tree, tree repair
+     - 205 s, 74 s, 174 s
+   * - global routing
+     - 400 s
+   * - detailed routing (14 threads)
+     - 4,025 s, 28.3 GB
+   * - extraction, last repair, finish, GDS
+     - 41 s, 79 s, 108 s, 14 s
+
+``make flow-gds`` took 6,196 s. Detailed routing went through the same
+seven iterations as in sign-off runs 3 to 5 and the two earlier
+attempts (18,927 / 2,597 / 1,947 / 41 / 3 / 3 / 0 markers), and the last
+repair made the same 52 swaps (setup +3.1 ps at SS).
+
+A0's sign-off with the release bars ran beside B0's first repair::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  slack        39 of 39 items passed, 282 s
+    PASS  gatesim      24 of 24 items passed, 470 s
+    PASS  drc          3 of 3 items passed, 612 s
+    PASS  routing      6 of 6 items passed, 670 s
+    PASS  rtl          6 of 6 items passed, 712 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure of the run equals the one that runs/signoff.csv holds, to
+the file's rounding. A0's own checks passed and each bad input failed,
+as it must::
+
+    scan shift: 16 of 16 chains (SCAN SHIFT PASS); two swapped chains fail 4 and 9; a reset pulse in mid-shift fails
+    xcheck: 834 cycles checked (RESET XCHECK PASS); a lane flop without its reset: FAIL control egr_desc kind [65:64] unknown in 23 cycles
+    check_targets: PASS; swapped feed pins, every cell SLVT, tightened limits and a database without a tree each FAIL
+
+B0
+~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repair
+     - detailed routing (14 threads)
+     - markers by iteration
+     - finish
+   * - first
+     - 581 s
+     - 3,115 s, 30.4 GB
+     - 8,709 / 1,282 / 1,046 / 14 / 2 / 2 / 0
+     - 31 s
+   * - second
+     - 366 s
+     - 2,664 s, 30.0 GB
+     - 4,221 / 777 / 643 / 9 / 2 / 2 / 0
+     - 30 s
+   * - third (swaps only)
+     - 206 s
+     - nothing to route
+     - none
+     - 29 s
+
+Every count in the three rounds' logs is ECO run 2's: 215 cells added in
+the first round and 9 in the second (224, 0.38% of A0's 58,400), 2,487
+and 2,473 kept nets routed again, 81 data pins over 110 ps on 15 nets
+after the first route, and nothing left for the third round. ``make
+eco-compare`` gave ECO run 2's table digit for digit (setup +3.2 ps at
+SS, hold +1.9 ps at FF, no data pin over 110 ps).
+
+B0's sign-off with the release bars took 933 s beside B0's own checks::
+
+    PASS  equiv        6 of 6 items passed, 132 s
+    PASS  electrical   13 of 13 items passed, 216 s
+    PASS  slack        39 of 39 items passed, 221 s
+    PASS  frozen       5 of 5 items passed, 271 s
+    PASS  routing      6 of 6 items passed, 766 s
+    PASS  gatesim      24 of 24 items passed, 768 s
+    PASS  drc          3 of 3 items passed, 851 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gau_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures, too, equal runs/signoff.csv's (setup +3.23 ps at SS, hold
++1.91 ps at FF, 0.38% cells added, 8,524.05 um2 of cells). B0's own
+checks passed on its final netlist and database, and ``eco-targets-bad``
+failed both bad inputs::
+
+    SCAN SHIFT PASS (16 chains, 8,425 scan flops)
+    xcheck: 834 cycles checked (RESET XCHECK PASS)
+    check_targets: PASS
+    check_targets: FAIL hold buffers take 1.17% of the cell area, not under 1%
+    goals: fail b0_added_cells_pct: 3.3973 (at most 3)
+
+``make signoff`` took 8,111 s and exited 0, and the whole build 14,307 s
+(3 h 58 min). B0's ECO took 1 h 57 min to its final GDS, and its sign-off
+ended 2 h 15 min after the command started. The route picture of A0
+came out identical to runs/route.png. ``make -j4 views`` then built the
+hand-off views of both in 140 s, and B0's pin table equals A0's byte for
+byte.
 
 First attempt
 -------------
@@ -137,9 +267,4 @@ swapped, 31 moved; 993 nets touched). Its routing step counted the same
 on 14 threads (the CI trial ran beside it for 25 minutes). The route was
 still running when this record was last written.
 
-Not yet run
------------
-
-The rest of the first round's routing, the second and third rounds, B0's
-sign-off, the project's own checks on A0 and B0, the release runs and the
-views.
+The build folder of this attempt did not survive to the next session either.

@@ -11,33 +11,20 @@ clock tree, taps and repair buffers.
 
 ![routed database after the last repair: macros, cell rows, M3 and M4, pins](runs/route.png)
 
-A0 and B0 are signed off, and release 1.0 is commit 4f263d2. A0 was
-built from an empty build folder to GDS in sign-off run 5 and ended
-SIGNOFF PASS with the project's own checks passing (sign-off runs 3 and 4
-gave the same figures). B0, the timing ECO of the late change, was built
-on that database in the same build folder by ECO run 2, with three rounds
-that route the nets they change among A0's wires. At commit 4f263d2
-`signoff run --release` ended SIGNOFF PASS on both configurations (A0
-29 checks passed in 1,631 s, B0 30 in 1,725 s, side by side), and
-B0's own checks passed on its final netlist and database (run record
-"ECO run 2: B0 routed among A0's wires"). A0 and B0 were not built by one
-`make signoff` from one clean checkout: A0's stages come from sign-off run
-5 (commits 90c2c28 and 9c7342c) and B0's from `make eco` at commit
-6f8797b in the same build folder, where a stage reruns only when the
-content of its inputs changes.
-
-A release build by one `make signoff THREADS=10 RECORD=1` from an empty
-build folder (run record "Release build: A0 and B0 from an empty build
-folder") is under way in its second attempt; the first lost its build
-folder between sessions. The command stopped in synthesis at first:
-synthesis ran two yosys sessions in one folder under the command's
-parallel make, and one failed (fixed in commit de68cf7). A0 was then
-built as the own checks' prerequisite, with every detailed-routing
-iteration equal to sign-off run 5's, and the command, started again at
-de68cf7 in the same folder, ended A0's sign-off SIGNOFF PASS with 28
-checks and the lock compared. B0's ECO has repeated ECO run 2's first
-repair and the first four iterations of its route. The rest of B0's ECO, B0's sign-off, the own checks
-and the release runs have not run yet.
+A0 and B0 are signed off, and release 1.0 is commit e8318de. A clone
+with an empty build folder built A0 to GDS (`make flow-gds THREADS=10` at
+commit 3a3d58c) and then ran `make signoff THREADS=10 RELEASE=1` at
+commit e8318de, which changes only that command's recipe. The second
+command kept A0's stages by the content of their inputs, built B0's ECO
+on A0's final database, and ran `signoff run --release` on both
+configurations and the project's own checks on both. Both ended SIGNOFF PASS, A0 with 29 checks
+and B0 with 30, each with its main figures equal to those of
+runs/signoff.csv, and every own check passed, and failed on its bad
+inputs (run record "Release build: A0 and B0 from an empty build folder",
+third attempt). The build took 3 h 58 min on the build machine of the day.
+A0's figures repeat sign-off runs 3 to 5 and B0's repeat ECO run 2,
+which had been judged with the release bars at commit 4f263d2 after a
+build in two steps.
 
 ## Documents
 
@@ -61,9 +48,8 @@ commits do not change A0's RTL, constraints or flow stages; they add B0's
 files, bench runs and the records. Sign-off runs 4 and 5 repeated every
 figure that runs/signoff.csv records; in sign-off run 5 (commit 9c7342c)
 gate-level simulation passed 24 of 24 items with the bench's
-`reset_bypass` run in it. The release run at commit 4f263d2 (`signoff run
-signoff/gau.toml --release` on sign-off run 5's build) ended SIGNOFF PASS
-with every recorded figure within its bounds.
+`reset_bypass` run in it. The release build at commit e8318de gave every
+figure that runs/signoff.csv records once more.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -108,9 +94,10 @@ late change) as a timing ECO on A0's routed database. Every figure in this
 table comes from ECO run 2 (run record "ECO run 2: B0 routed among A0's
 wires"): `make eco THREADS=10` at commit 6f8797b on sign-off run 5's final
 database, `signoff run signoff/gau_b0.toml -j 10 --record` and B0's own
-checks on its result, and `signoff run signoff/gau_b0.toml --release` at
-commit 4f263d2, which ended SIGNOFF PASS. B0's change summary is
-doc/b0_change.rst.
+checks on its result. The release build at commit e8318de repeated the
+ECO's every count and `make eco-compare`'s table digit for digit, and its
+`signoff run signoff/gau_b0.toml --release` ended SIGNOFF PASS. B0's
+change summary is doc/b0_change.rst.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -163,13 +150,13 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-de68cf7 (later commits change documents and records), run under `env -i`
-with an empty HOME and `THREADS=4` beside the ECO's 14-thread detailed
-route, passed `.ci/run` in 25 min 31 s, flow repair (10.1 min) and
-synthesis (5.4 min) the most. Before that commit, synthesis ran two yosys
-sessions side by side under `make test`'s `-j2`; a trial of commit
-27043c4 the same way, beside A0's global placement, passed in 25 min 37 s
-with synthesis at 7.1 min.
+e8318de (later commits change documents and records), run under `env -i`
+with an empty HOME and `THREADS=4` beside A0's 14-thread detailed route on
+the current build machine, passed `.ci/run` in 16 min 25 s, flow repair
+(7.3 min) and synthesis (3.3 min) the most. On the machine before it,
+trials of commit de68cf7 took 25 min 31 s. Synthesis calls the flow's
+Makefile with `-j1`, since before commit de68cf7 it ran two yosys
+sessions side by side under `make test`'s `-j2`.
 
 CI's global placement is not timing-driven (`PLACE_TIMING_DRIVEN=0`), so
 CI checks the constraints, legality, supplies, floorplan and scan chains of
@@ -184,22 +171,21 @@ after it run only in `make flow-place`, `make flow-timing` and
 repair on the tree, global and detailed routing, a last repair on the
 routed database, fill, extraction and stream-out) and B0's ECO on A0's
 final database (`make eco`), runs the whole `signoff run` of each
-(signoff/gau.toml and signoff/gau_b0.toml) in both modes, A0's beside B0's
-ECO, and then the project's own checks on each final netlist and
-database. The checks below fail on their bad inputs once, on A0, and
+(signoff/gau.toml and signoff/gau_b0.toml) in both modes, and the
+project's own checks on each final netlist and database. A0's sign-off
+and own checks run beside B0's ECO, and B0's own checks beside its
+sign-off. The checks below fail on their bad inputs once, on A0, and
 `eco-targets-bad` on B0. With `RECORD=1` the run renews runs/signoff.csv,
-against which `signoff` compares its main figures. A0's part took 4 h
-13 min on 10 threads in sign-off run 3, 2 h 23 min of it in detailed
-routing, and 3 h 30 min to 3 h 40 min in the two release-build attempts
-with detailed routing on 14 threads (2 h 13 min and 2 h 36 min, the same
-iterations). B0's ECO took 4 h 50 min in ECO run 2, two detailed routes
-of 2 h 12 min each on 12 threads at 30 GB. The whole target, A0 and B0 in
-one run, has not been run from a clean checkout to its end; A0 and B0 of
-release 1.0 were built in one build folder in two steps (see above).
-Synthesis calls the flow's Makefile with `-j1`: that Makefile builds the
-netlist and its SDC by one rule with two targets, which a parallel make
-runs twice at once. `make release` runs both
-configurations with `--release`, on the builds of `make signoff`.
+against which `signoff` compares its main figures, and with `RELEASE=1`
+both sign-offs run with the release bars. `make release` runs the
+release bars alone, on the builds of `make signoff`.
+
+On the current build machine A0's flow took 1 h 43 min, 67 min of it in
+detailed routing on 14 threads, and `make signoff` took 2 h 15 min, of
+which B0's ECO took 1 h 57 min (two detailed routes of 52 and 44 min).
+On the machine before it A0's flow took 3 h 30 min to 3 h 40 min and
+the ECO 4 h to 4 h 50 min, longer together than a working session, and
+two release builds lost their build folders between sessions.
 
 | target | checks | bad input |
 |---|---|---|
@@ -237,10 +223,11 @@ in the GDS.
 - Margins: A0's setup at SS passes by 3.1 ps after the last repair and
   hold at FF by 0.4 ps; B0's by 3.2 ps and 1.9 ps, and B0's worst data
   transition at SS is 109.9 ps against 110 ps.
-- Detailed routing takes 2 h 51 min on 10 threads against the hour aimed
-  at. The first iteration is led by M2 end-of-line keep-out at cell pins
-  (6,228 of 18,927 markers in route run 5); padding kept through detailed
-  placement has not been tried.
+- A0's detailed routing took 67 min on 14 threads on the current build
+  machine and 2 h 13 min to 2 h 52 min on the one before, against the
+  hour aimed at there. The first iteration is led by M2 end-of-line
+  keep-out at cell pins (6,228 of 18,927 markers in route run 5); padding
+  kept through detailed placement has not been tried.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
@@ -261,15 +248,6 @@ in the GDS.
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
   in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
   report. A0's script is left as it is, so that A0 rebuilds unchanged.
-- Release 1.0 was not built by one `make signoff` from a clean checkout;
-  A0 and B0 were built in one build folder in two steps, and the release
-  runs judged both at commit 4f263d2. The hand-off views were built from
-  those databases with `make views`. With detailed routing on 14 threads
-  the whole target takes about 7 h 45 min (A0 3 h 30 min to 3 h 40 min,
-  the ECO's two routes 1 h 45 min or more each), longer than one working
-  session. The release build can end only if its build folder survives
-  from one session to the next, which it did not after the first attempt;
-  a shorter ECO route is the way to a build that fits one session.
 - CI's placed utilization is 54.9% against the floorplan check's band of
   50% to 55%, with repair buffers from a placement that is not
   timing-driven; a few more cells will fail that check.
