@@ -139,6 +139,51 @@ came out identical to runs/route.png. ``make -j4 views`` then built the
 hand-off views of both in 140 s, and B0's pin table equals A0's byte for
 byte.
 
+Routing trial
+~~~~~~~~~~~~~
+
+Beside B0's sign-off, the first round's routing step was tried on a copy
+of the first round's placement with a narrower rule for the kept nets
+that it routes again. The router raises DRT-1231 where a kept wire ends
+or lands a via on a pin's shape in a routing window that holds none of
+the access points of the pin's class, not only the preferred one. A
+Python script run by hand (not kept in the repository) applied that
+condition gcell by gcell. The bindings return a class's access points as
+an unwrapped vector, so the script read them from the process's memory.
+It stopped on a bad input (a cell given an access index that its master
+does not have) on the flow's example design. On A0's final database it
+counted 32 such kept nets, ``seqwin.state_hole_start[3][16]/SE`` (the DRT-1231 pin
+of sign-off run 5) among them, with the 57 pins of A0's last-repair swaps
+left out, and on the first round's placement 30, against 2,487 by the
+ECO's rule::
+
+    pin_reach: 57648 kept nets, 30 meet a pin in a gcell without its access points, 0 of them clock nets; 3040 access classes read
+    eco: 30 kept nets routed again from their guides
+
+The route ran without DRT-1231, on 14 threads at low priority, its first
+iteration beside B0's sign-off and the views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kept nets routed again
+     - markers by iteration
+     - detailed routing
+     - step
+   * - 2,487 (the ECO's rule)
+     - 8,709 / 1,282 / 1,046 / 14 / 2 / 2 / 0
+     - 49 min 30 s
+     - 3,115 s
+   * - 30 (the router's condition)
+     - 5,874 / 1,060 / 906 / 13 / 2 / 2 / 0
+     - 48 min 40 s
+     - 2,983 s
+
+A third fewer markers after the first iteration saved little time, since
+the first iteration visits every window and the next ones rework the
+windows of the nets that the change rewires. The rule was left as it is,
+so the trial's database went no further and was not timed or signed off.
+
 First attempt
 -------------
 

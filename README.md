@@ -231,20 +231,28 @@ in the GDS.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- B0's ECO takes 4 h 50 min, most of it in two detailed routes of the
-  whole block (2 h 12 min each on 12 threads). The router raises DRT-1231
-  where a kept wire meets a pin's shape across a gcell line from the pin's
-  access point, so each round routes about 2,500 such kept nets again
-  from their guides, and the first iteration visits every routing window.
-  A probe (a Tcl script run by hand, not kept in the repository) on A0's
-  final database of the release build's second attempt counted 2,572 such kept nets by the ECO's rule. A narrower rule, which
-  looks only at wire ends that lie on a pin and accepts any access point
-  that a cell of the same class uses at that pin or where one of the
-  net's vias lands on it, still counts 2,267, so it would save little.
-  The router's whole set of access points per class, which would decide
-  exactly, cannot be read through the Tcl or Python bindings (both return
-  an unwrapped vector). A route confined to the windows that the change
-  touches has not been tried.
+- B0's ECO took 1 h 57 min on the current build machine (4 h to 4 h 50
+  min on the one before), most of it in two detailed routes of the whole
+  block, whose first iteration visits every routing window. The router
+  raises DRT-1231 where a kept wire ends or lands a via on a pin's shape
+  in a routing window that holds none of the access points of the pin's
+  class, and the ECO routes again every kept net whose wire meets a pin
+  in another gcell than the pin's preferred access point, about 2,500 a
+  round. A probe (a Python script run by hand and not kept, which read
+  each class's access points from the process's memory because the
+  bindings return them as an unwrapped vector) applied the router's own
+  condition with all of a class's access points. It counted 32 such kept
+  nets on A0's final database of the release build, the DRT-1231 pin of
+  sign-off run 5 among them, and 30 on the first round's placement after
+  the changed cells took their peers' access points. A trial of the first
+  round's route with only those 30 routed again ran without DRT-1231 and
+  took its markers from 5,874 to 0 in seven iterations and 2,983 s, its
+  first iteration at low priority beside B0's sign-off, against 8,709 to
+  0 in 3,115 s with the ECO's rule. The narrower rule would therefore
+  save little; the time goes to the windows of the nets that the change
+  rewires. The ECO keeps its rule, with which the release was built. A
+  route confined to the windows that the change touches has not been
+  tried.
 - The ECO's setup swaps (eco/eco.tcl) repeat the loop of the last repair
   in flow/route_repair.tcl, and eco/procs.tcl its reading of the slew
   report. A0's script is left as it is, so that A0 rebuilds unchanged.
