@@ -153,7 +153,8 @@ fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
 e8318de (later commits change documents and records), run under `env -i`
 with an empty HOME and `THREADS=4` beside A0's 14-thread detailed route on
 the current build machine, passed `.ci/run` in 16 min 25 s, flow repair
-(7.3 min) and synthesis (3.3 min) the most. On the machine before it,
+(7.3 min) and synthesis (3.3 min) the most. A clone of commit a93bf2e on
+`THREADS=8` with the machine to itself passed in 11 min 11 s. On the machine before it,
 trials of commit de68cf7 took 25 min 31 s. Synthesis calls the flow's
 Makefile with `-j1`, since before commit de68cf7 it ran two yosys
 sessions side by side under `make test`'s `-j2`.
