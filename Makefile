@@ -3,7 +3,7 @@ THREADS ?= 8
 SIGNOFF = signoff run signoff/gau.toml -j $(THREADS)
 SIGNOFF_B0 = signoff run signoff/gau_b0.toml -j $(THREADS)
 
-.PHONY: test rtl-checks bench mutants coverage reference model signoff signoff-a0 signoff-b0 checks-a0 checks-b0 release clean
+.PHONY: test rtl-checks bench mutants coverage reference directed model signoff signoff-a0 signoff-b0 checks-a0 checks-b0 release clean
 .SECONDARY:
 
 # The test command of CI. The RTL checks run beside the flow, so the two
@@ -16,6 +16,7 @@ rtl-checks:
 	env time -f 'mutants: %e s' $(MAKE) --no-print-directory mutants
 	env time -f 'coverage: %e s' $(MAKE) --no-print-directory coverage
 	env time -f 'reference: %e s' $(MAKE) --no-print-directory reference
+	env time -f 'directed: %e s' $(MAKE) --no-print-directory directed
 
 bench:
 	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
@@ -55,6 +56,16 @@ $(REF_BUILD)/%.expected: tests/cases/%.stim model/gau_ref.py
 $(REF_BUILD)/%.checked: $(REF_BUILD)/%.expected $(REF_BUILD)/%.lanes model/compare_lanes.py
 	python3 model/compare_lanes.py $(REF_BUILD)/$*.expected $(REF_BUILD)/$*.lanes
 	touch $@
+
+# bench runs beyond the twelve that the signoff command takes
+DIRECTED = hole_age filter_write far_jump
+
+directed: $(patsubst %,$(REF_BUILD)/%.run,$(DIRECTED))
+
+$(REF_BUILD)/%.run: $(REF_BUILD)/gau_tb
+	set -o pipefail; timeout 600 $< +test=$* +period_ns=1 > $@.log 2>&1 || { tail -5 $@.log; exit 1; }
+	grep -qx "BENCH PASS" $@.log
+	mv $@.log $@
 
 # protocol models, outside CI
 model:

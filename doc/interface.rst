@@ -495,6 +495,9 @@ Where requests meet
      - taken in feed A order; the read returns the written value
    * - a register write and a descriptor on feed B
      - the order between feeds is free
+   * - a register write behind a descriptor on feed A whose feed B copy is
+       replayed
+     - the message is judged before the write, whichever copy is delivered
    * - walker read and membership write on one bank
      - the walker's read goes first; the write waits in the two-entry
        membership buffer, and feed A is held only while the buffer is full

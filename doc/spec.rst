@@ -132,6 +132,13 @@ flag when the channel has a head hole, ``TIMEOUT`` is not zero, and the time
 since the hole opened is at least ``TIMEOUT`` ticks. A timeout can thus be
 declared up to ``NUM_CHANNELS`` + 8 cycles after it expires.
 
+The start is kept modulo 2^16 ticks, with two flags per channel that the
+scan sets once the hole's age has passed 2^15 and 2^16 ticks. The scan
+visits each channel many times in 2^15 ticks, so neither flag is missed. A
+hole that has reached ``TIMEOUT`` ticks therefore counts as expired at any
+age, in the scan and in the P1 re-check alike, until it ends or ``TIMEOUT``
+changes. A restart clears both flags.
+
 Gap declaration
 ---------------
 
@@ -234,6 +241,14 @@ as a duplicate, without a pipeline slot, when any of the following holds:
 A descriptor that P1 replays is not compared in P2 and P3. Its entry is read
 again, and two cycles after the replay it would be at the head and be
 dropped as a copy of itself.
+
+A feed A head that is dropped against a feed B descriptor in I1, P0 or P1
+that has not committed relies on that copy. If a replay sends the copy back
+to its FIFO, the merge issues no configuration packet from feed A until
+feed B has judged every entry that it held at the replay. The message is
+thus judged ahead of every register write and read behind its feed A copy.
+Feed B descriptors are issued meanwhile, and a waiting write does not stall
+them.
 
 This is safe because the expected sequence only moves forward, so a head
 that is behind the older expected sequence is behind the current one too,

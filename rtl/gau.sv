@@ -48,12 +48,15 @@ module gau
   logic b_drop;
   logic b_commit;
   logic b_in_flight;
+  logic [3:0] b_tail;
+  logic [3:0] b_oldest;
 
   // pipeline
   logic p0_valid;
   op_t p0_op;
   logic [NUM_CHANNELS-1:0] p0_select;
   logic p1_desc;
+  logic p1_port;
   logic p1_write;
   logic [37:0] p1_key;
   logic p2_desc;
@@ -76,6 +79,14 @@ module gau
   logic [NUM_CHANNELS-1:0] drain_stop;
   logic [NUM_CHANNELS-1:0] head_hole;
   logic [NUM_CHANNELS*16-1:0] hole_start;
+  logic [NUM_CHANNELS-1:0] hole_half;
+  logic [NUM_CHANNELS-1:0] hole_wrap;
+  logic restart_valid;
+  logic [5:0] restart_channel;
+  logic age_valid;
+  logic [5:0] age_channel;
+  logic age_half;
+  logic age_wrap;
   logic [NUM_CHANNELS-1:0] gap_flag;
   logic gap_clear;
   logic [5:0] gap_clear_channel;
@@ -173,7 +184,9 @@ module gau
     .commit(a_commit),
     .commit_index(commit_index),
     .in_flight(a_in_flight),
-    .replay(replay)
+    .replay(replay),
+    .tail_index(),
+    .oldest_index()
   );
 
   gau_port_fifo #(
@@ -197,7 +210,9 @@ module gau
     .commit(b_commit),
     .commit_index(commit_index),
     .in_flight(b_in_flight),
-    .replay(replay)
+    .replay(replay),
+    .tail_index(b_tail),
+    .oldest_index(b_oldest)
   );
 
   // I1: merge
@@ -220,12 +235,15 @@ module gau
     .b_behind(b_head_behind),
     .b_retire(b_retire),
     .b_drop(b_drop),
+    .b_tail(b_tail),
+    .b_oldest(b_oldest),
     .expected(expected),
     .enable(enable),
     .gap_flag(gap_flag),
     .drain_flag(head_held),
     .drain_stop(drain_stop),
     .p1_desc(p1_desc),
+    .p1_port(p1_port),
     .p1_write(p1_write),
     .p1_key(p1_key),
     .p2_desc(p2_desc),
@@ -259,6 +277,7 @@ module gau
     .p0_op(p0_op),
     .p0_select(p0_select),
     .p1_desc(p1_desc),
+    .p1_port(p1_port),
     .p1_write(p1_write),
     .p1_key(p1_key),
     .p2_desc(p2_desc),
@@ -278,6 +297,14 @@ module gau
     .drain_stop(drain_stop),
     .head_hole(head_hole),
     .hole_start(hole_start),
+    .hole_half(hole_half),
+    .hole_wrap(hole_wrap),
+    .restart_valid(restart_valid),
+    .restart_channel(restart_channel),
+    .age_valid(age_valid),
+    .age_channel(age_channel),
+    .age_half(age_half),
+    .age_wrap(age_wrap),
     .enable(enable),
     .timeout(timeout),
     .member_base(member_base),
@@ -342,10 +369,18 @@ module gau
     .ticks(ticks),
     .head_hole(head_hole),
     .hole_start(hole_start),
+    .hole_half(hole_half),
+    .hole_wrap(hole_wrap),
+    .restart_valid(restart_valid),
+    .restart_channel(restart_channel),
     .timeout(timeout),
     .gap_clear(gap_clear),
     .gap_clear_channel(gap_clear_channel),
-    .gap_flag(gap_flag)
+    .gap_flag(gap_flag),
+    .age_valid(age_valid),
+    .age_channel(age_channel),
+    .age_half(age_half),
+    .age_wrap(age_wrap)
   );
 
   // P1 and P2: reorder banks

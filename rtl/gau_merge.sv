@@ -20,6 +20,8 @@ module gau_merge
   input  logic b_behind,
   output logic b_retire,
   output logic b_drop,
+  input  logic [3:0] b_tail,
+  input  logic [3:0] b_oldest,
 
   input  logic [NUM_CHANNELS*32-1:0] expected,
   input  logic [NUM_CHANNELS-1:0] enable,
@@ -28,6 +30,7 @@ module gau_merge
   input  logic [NUM_CHANNELS-1:0] drain_stop,
 
   input  logic p1_desc,
+  input  logic p1_port,
   input  logic p1_write,
   input  logic [37:0] p1_key,
   input  logic p2_desc,
@@ -63,10 +66,16 @@ module gau_merge
   logic a_bad;
   logic [NUM_CHANNELS-1:0] a_select;
   logic [NUM_CHANNELS-1:0] a_request_select;
+  logic a_seen_p0;
+  logic a_seen_p1;
+  logic a_seen_late;
   logic a_seen;
+  logic a_seen_own;
+  logic a_seen_p0_b;
+  logic a_seen_p1_b;
   logic a_clear;
   logic a_enabled_now;
-  logic [31:0] a_expected_now;
+  logic [31:0] a_expected_last;
 
   logic [5:0] b_channel;
   logic [31:0] b_sequence;
@@ -76,7 +85,8 @@ module gau_merge
   logic b_seen;
   logic b_clear;
   logic b_enabled_now;
-  logic [31:0] b_expected_now;
+  logic [31:0] b_expected_last;
+  logic [NUM_CHANNELS*32-1:0] expected_last;
 
   logic twins;
   logic write_ahead;
@@ -94,6 +104,18 @@ module gau_merge
   logic b_drop_disabled;
   logic b_drop_config;
   logic a_pop;
+  logic a_rely;
+  logic rely_in_p0;
+  logic rely_in_p1;
+  logic rely_p0;
+  logic rely_p1;
+  logic rely_lost;
+  logic rely_any;
+  logic owed;
+  logic [3:0] owed_until;
+  logic [3:0] owed_left;
+  logic owed_done;
+  logic a_request_open;
 
   logic gap_any;
   logic [NUM_CHANNELS-1:0] internal_flag;
@@ -131,10 +153,13 @@ module gau_merge
 
   // The head flags lack the commits now in P2 and P3, so the descriptors
   // committed there are compared as well.
-  assign a_seen = (p0_valid & p0_op.kind == OP_DESC & p0_op.item[63:26] == a_item[63:26])
-                | (p1_desc & p1_key == a_item[63:26])
-                | (p2_desc & p2_key == a_item[63:26])
-                | (p3_desc & p3_key == a_item[63:26]);
+  assign a_seen_p0 = p0_valid & p0_op.kind == OP_DESC & p0_op.item[63:26] == a_item[63:26];
+  assign a_seen_p1 = p1_desc & p1_key == a_item[63:26];
+  assign a_seen_late = (p2_desc & p2_key == a_item[63:26]) | (p3_desc & p3_key == a_item[63:26]);
+  assign a_seen = a_seen_p0 | a_seen_p1 | a_seen_late;
+  assign a_seen_p0_b = a_seen_p0 & p0_op.port;
+  assign a_seen_p1_b = a_seen_p1 & p1_port;
+  assign a_seen_own = a_seen_p0 & ~p0_op.port | a_seen_p1 & ~p1_port;
   assign b_seen = (p0_valid & p0_op.kind == OP_DESC & p0_op.item[63:26] == b_item[63:26])
                 | (p1_desc & p1_key == b_item[63:26])
                 | (p2_desc & p2_key == b_item[63:26])
@@ -148,7 +173,7 @@ module gau_merge
   // enable, so no descriptor is filtered or issued from I1 until the head
   // flags have been taken from the written state, which is once the write
   // has left P3.
-  assign write_ahead = (a_valid & a_config & a_opcode == CFG_WRITE)
+  assign write_ahead = (a_valid & a_config & a_opcode == CFG_WRITE & ~owed)
                      | (p0_valid & p0_op.kind == OP_WRITE)
                      | p1_write
                      | p2_write
@@ -174,7 +199,7 @@ module gau_merge
   end
 
   // feed arbitration
-  assign a_can = (a_desc & ~write_ahead & a_clear) | a_request;
+  assign a_can = (a_desc & ~write_ahead & a_clear) | a_request_open;
   assign b_can = b_desc & ~write_ahead & b_clear;
   assign take_a = ~internal & a_can & (~b_can | ~prefer_b);
   assign take_b = ~internal & b_can & (~a_can | prefer_b);
@@ -210,6 +235,55 @@ module gau_merge
   assign b_drop = b_drop_config | b_drop_disabled | b_drop_duplicate;
   assign a_retire = take_a | a_drop;
   assign b_retire = take_b | b_drop;
+
+  // A feed A head dropped against a feed B copy that has not committed
+  // relies on that copy. If a replay sends the copy back to its FIFO, feed A
+  // issues no configuration packet until feed B has judged every entry it
+  // held then, so the message is judged ahead of any packet behind it on
+  // feed A. Feed B descriptors go on meanwhile.
+  assign a_rely = a_drop_duplicate & ~a_behind & ~a_seen_late & ~a_seen_own & (a_twin | a_seen_p0_b | a_seen_p1_b);
+  assign rely_in_p1 = a_rely & ~a_seen_p1_b & a_seen_p0_b;
+  assign rely_in_p0 = a_rely & ~a_seen_p1_b & ~a_seen_p0_b;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rely_p0 <= 1'b0;
+      rely_p1 <= 1'b0;
+    end else begin
+      rely_p0 <= rely_in_p0 & ~replay;
+      rely_p1 <= p0_valid & ~replay & (rely_p0 | rely_in_p1);
+    end
+  end
+
+  // Every loss comes with a replay, and after a replay neither FIFO has a
+  // head for a cycle, so the loss can take effect one edge later.
+  assign rely_any = a_rely | rely_p0 | rely_p1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      rely_lost <= 1'b0;
+    else
+      rely_lost <= replay & rely_any;
+  end
+
+  assign owed_left = owed_until - b_oldest;
+  assign owed_done = owed_left == 4'd0 | owed_left > 4'(b_tail - b_oldest);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      owed <= 1'b0;
+    else if (rely_lost)
+      owed <= 1'b1;
+    else if (owed_done)
+      owed <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rely_lost)
+      owed_until <= b_tail;
+  end
+
+  assign a_request_open = a_request & ~owed;
 
   // issue
   assign issue_valid = internal | take_a | take_b;
@@ -270,26 +344,34 @@ module gau_merge
     end
   end
 
-  // The head flags may only lag the channel state. With no register write in
-  // flight, a head that was behind is still behind and its enable bit is
-  // unchanged. These lookups serve the check alone.
+  // The head flags are taken from the channel state of the cycle before,
+  // and with no register write in flight the enable bit is unchanged. The
+  // behind flag is checked against that older state, because a move of
+  // about 2^31 in P2 or P3 can put a head that was behind ahead of the
+  // current one. These lookups serve the check alone.
+  always @(posedge clk) begin
+    expected_last <= expected;
+  end
+
   always_comb begin
     a_enabled_now = 1'b0;
     b_enabled_now = 1'b0;
-    a_expected_now = 32'd0;
-    b_expected_now = 32'd0;
+    a_expected_last = 32'd0;
+    b_expected_last = 32'd0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       a_enabled_now |= enable[c] & a_select[c];
       b_enabled_now |= enable[c] & b_select[c];
-      a_expected_now |= expected[c*32 +: 32] & {32{a_select[c]}};
-      b_expected_now |= expected[c*32 +: 32] & {32{b_select[c]}};
+      a_expected_last |= expected_last[c*32 +: 32] & {32{a_select[c]}};
+      b_expected_last |= expected_last[c*32 +: 32] & {32{b_select[c]}};
     end
   end
 
   always @(posedge clk) begin
-    if (rst_n && !write_ahead) begin
-      assert (!a_desc || a_enabled == a_enabled_now && (!a_behind || signed'(a_sequence - a_expected_now) < 0));
-      assert (!b_desc || b_enabled == b_enabled_now && (!b_behind || signed'(b_sequence - b_expected_now) < 0));
+    if (rst_n) begin
+      assert (!a_desc || a_behind == (signed'(a_sequence - a_expected_last) < 0));
+      assert (!b_desc || b_behind == (signed'(b_sequence - b_expected_last) < 0));
+      assert (write_ahead || !a_desc || a_enabled == a_enabled_now);
+      assert (write_ahead || !b_desc || b_enabled == b_enabled_now);
     end
   end
 

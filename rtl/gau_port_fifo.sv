@@ -19,7 +19,9 @@ module gau_port_fifo #(
   input  logic commit,
   input  logic [3:0] commit_index,
   input  logic in_flight,
-  input  logic replay
+  input  logic replay,
+  output logic [3:0] tail_index,
+  output logic [3:0] oldest_index
 );
 
   logic [63:0] entry [8];
@@ -162,6 +164,8 @@ module gau_port_fifo #(
   assign head_valid = head_ready & ~head_fresh & issue_ptr != write_ptr;
   assign head_data = head_q;
   assign head_index = issue_ptr;
+  assign tail_index = write_ptr;
+  assign oldest_index = commit_ptr;
   assign head_enabled = retired_q ? step_enabled_q : stay_enabled_q;
   assign head_behind = retired_q ? step_behind_q : stay_behind_q;
 

@@ -11,6 +11,7 @@ module gau_seqwin
   input  op_t p0_op,
   input  logic [NUM_CHANNELS-1:0] p0_select,
   output logic p1_desc,
+  output logic p1_port,
   output logic p1_write,
   output logic [37:0] p1_key,
   output logic p2_desc,
@@ -31,6 +32,14 @@ module gau_seqwin
   output logic [NUM_CHANNELS-1:0] drain_stop,
   output logic [NUM_CHANNELS-1:0] head_hole,
   output logic [NUM_CHANNELS*16-1:0] hole_start,
+  output logic [NUM_CHANNELS-1:0] hole_half,
+  output logic [NUM_CHANNELS-1:0] hole_wrap,
+  output logic restart_valid,
+  output logic [5:0] restart_channel,
+  input  logic age_valid,
+  input  logic [5:0] age_channel,
+  input  logic age_half,
+  input  logic age_wrap,
 
   input  logic [NUM_CHANNELS-1:0] enable,
   input  logic [NUM_CHANNELS*16-1:0] timeout,
@@ -75,6 +84,8 @@ module gau_seqwin
   logic [NUM_CHANNELS-1:0] state_gapped;
   logic [7:0] state_gap_number [NUM_CHANNELS];
   logic [15:0] state_hole_start [NUM_CHANNELS];
+  logic [NUM_CHANNELS-1:0] state_hole_half;
+  logic [NUM_CHANNELS-1:0] state_hole_wrap;
 
   // skip mode
   logic skip_valid;
@@ -88,6 +99,8 @@ module gau_seqwin
   logic read_gapped;
   logic [7:0] read_gap_number;
   logic [15:0] read_hole_start;
+  logic read_hole_half;
+  logic read_hole_wrap;
   logic read_enable;
   logic [15:0] read_timeout;
   logic [9:0] read_member_base;
@@ -144,6 +157,7 @@ module gau_seqwin
   logic forward_gapped;
   logic [7:0] forward_gap_number;
   logic [15:0] forward_hole_start;
+  logic forward_restart;
   logic [37:0] forward_key;
   logic forward_desc;
   logic forward_write;
@@ -156,6 +170,8 @@ module gau_seqwin
   logic array_gapped;
   logic [7:0] array_gap_number;
   logic [15:0] array_hole_start;
+  logic array_hole_half;
+  logic array_hole_wrap;
 
   // P1
   logic use_forward;
@@ -243,6 +259,8 @@ module gau_seqwin
     assign expected[c*32 +: 32] = state_expected[c];
     assign hole_start[c*16 +: 16] = state_hole_start[c];
     assign head_hole[c] = (|state_occupancy[c]) & ~state_held[c];
+    assign hole_half[c] = state_hole_half[c];
+    assign hole_wrap[c] = state_hole_wrap[c];
   end
 
   // The last update waits in the write-back registers for one cycle, so the
@@ -262,6 +280,8 @@ module gau_seqwin
     array_gapped = 1'b0;
     array_gap_number = 8'd0;
     array_hole_start = 16'd0;
+    array_hole_half = 1'b0;
+    array_hole_wrap = 1'b0;
     read_enable = 1'b0;
     read_timeout = 16'd0;
     read_member_base = 10'd0;
@@ -273,6 +293,8 @@ module gau_seqwin
       array_gapped |= state_gapped[c] & p0_select[c];
       array_gap_number |= state_gap_number[c] & {8{p0_select[c]}};
       array_hole_start |= state_hole_start[c] & {16{p0_select[c]}};
+      array_hole_half |= state_hole_half[c] & p0_select[c];
+      array_hole_wrap |= state_hole_wrap[c] & p0_select[c];
       read_enable |= enable[c] & p0_select[c];
       read_timeout |= timeout[c*16 +: 16] & {16{p0_select[c]}};
       read_member_base |= member_base[c*10 +: 10] & {10{p0_select[c]}};
@@ -288,6 +310,8 @@ module gau_seqwin
   assign read_gapped = write_back_hit ? forward_gapped : array_gapped;
   assign read_gap_number = write_back_hit ? forward_gap_number : array_gap_number;
   assign read_hole_start = write_back_hit ? forward_hole_start : array_hole_start;
+  assign read_hole_half = array_hole_half & ~(write_back_hit & forward_restart);
+  assign read_hole_wrap = array_hole_wrap & ~(write_back_hit & forward_restart);
 
   // Both bypass cases are worked out here: the operation ahead leaves the
   // expected sequence where it was (index 0) or moves it by one (index 1).
@@ -319,7 +343,7 @@ module gau_seqwin
 
   assign target_distance = write_back_hit ? skip_target - forward_expected : skip_target - array_expected;
   assign elapsed = ticks - read_hole_start;
-  assign expired = read_timeout != 16'd0 & elapsed >= read_timeout;
+  assign expired = read_timeout != 16'd0 & (read_hole_wrap | read_hole_half & ~elapsed[15] | elapsed >= read_timeout);
 
   assign same_ahead = p1_valid & p1_op.channel == p0_op.channel;
   assign p0_from_fifo = p0_op.kind != OP_DRAIN & p0_op.kind != OP_GAP;
@@ -408,6 +432,7 @@ module gau_seqwin
   assign is_snapshot = p1_valid & p1_op.kind == OP_SNAPSHOT;
 
   assign p1_desc = is_desc;
+  assign p1_port = p1_op.port;
   assign p1_write = is_write;
   assign p1_key = p1_op.item[63:26];
 
@@ -514,6 +539,7 @@ module gau_seqwin
     forward_gapped <= next_gapped;
     forward_gap_number <= next_gap_number;
     forward_hole_start <= next_hole_start;
+    forward_restart <= hole_restart;
     forward_key <= p1_op.item[63:26];
   end
 
@@ -559,6 +585,25 @@ module gau_seqwin
         state_gapped[c] <= forward_gapped;
         state_gap_number[c] <= forward_gap_number;
         state_hole_start[c] <= forward_hole_start;
+      end
+    end
+  end
+
+  // hole age bits
+  assign restart_valid = forward_wrote & forward_restart;
+  assign restart_channel = forward_channel;
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < NUM_CHANNELS; c++) begin
+      if (!rst_n) begin
+        state_hole_half[c] <= 1'b0;
+        state_hole_wrap[c] <= 1'b0;
+      end else if (restart_valid && forward_channel == 6'(c)) begin
+        state_hole_half[c] <= 1'b0;
+        state_hole_wrap[c] <= 1'b0;
+      end else if (age_valid && age_channel == 6'(c)) begin
+        state_hole_half[c] <= state_hole_half[c] | age_half;
+        state_hole_wrap[c] <= state_hole_wrap[c] | age_wrap;
       end
     end
   end

@@ -1410,6 +1410,7 @@ module gau_tb;
         "timeouts": watchdog_cycles = 120000;
         "stale": watchdog_cycles = 100000;
         "stim": watchdog_cycles = 1000000;
+        "hole_age": watchdog_cycles = 480000;
         default: watchdog_cycles = 40000;
       endcase
     endfunction
@@ -3885,6 +3886,216 @@ module gau_tb;
       finish_case("copy_behind_waiting_counted_per_drop");
     endtask
 
+    // head holes older than the tick counter's range
+
+    static task automatic run_hole_age();
+      localparam int LONGEST = 29;
+      localparam int RAISED = 30;
+      localparam int FULL_TIMEOUT = 65535;
+      localparam int RAISED_TIMEOUT = 40;
+      localparam int RAISE_AGE = 65542;
+      int seed = 0;
+      bit [31:0] base;
+      bit [31:0] raised_base;
+      longint lower;
+      longint upper;
+      int id;
+      int raised_id;
+      int write_id;
+      int from;
+      gap_event_t found;
+
+      void'($value$plusargs("seed=%d", seed));
+      configure_channel(LONGEST, 32'h0900_0000, FULL_TIMEOUT, 0, 0);
+      configure_channel(RAISED, 32'h0a00_0000, 0, 0, 0);
+      settle();
+      base = exp_seq[LONGEST];
+      raised_base = exp_seq[RAISED];
+      from = gap_log.size();
+      isolate(LONGEST, 1);
+      expected_cause[RAISED] = -1;
+
+      // one early descriptor opens each hole; the two age side by side, so the run waits out 2^16 ticks once
+      id = send_at(0, channel_descriptor(LONGEST, base + 1), cycle + 4 + seed);
+      raised_id = send_at(1, channel_descriptor(RAISED, raised_base + 1), cycle + 204 + seed);
+      wait_transfer(id);
+      wait_transfer(raised_id, 400);
+      write_id = send_at(0, make_config(OP_WRITE, RAISED, REG_TIMEOUT, RAISED_TIMEOUT, take_tag()),
+                         transfer_cycle[raised_id] + ticks_to_cycles(real'(RAISE_AGE)));
+
+      // TIMEOUT 0xffff
+      // Ages are core cycles from the transfer that opens the hole, turned into ticks of the free-running
+      // clk_ref. The slack is that of the timeouts run: a tick of phase, and the pipeline to egr_desc.
+      lower = ticks_to_cycles(real'(FULL_TIMEOUT - 1));
+      upper = ticks_to_cycles(real'(FULL_TIMEOUT + 2)) + num_channels + 8 + 20;
+      wait_gap(LONGEST, from, found, int'(transfer_cycle[id] + upper - cycle));
+      if (found.first_missing != base || found.cycle - transfer_cycle[id] < lower)
+        fail($sformatf("timeout gap at %08h came %0d cycles after its hole opened (%0d to %0d allowed)",
+                       found.first_missing, found.cycle - transfer_cycle[id], lower, upper));
+      wait_delivered(LONGEST, base + 1);
+      case_ok("timeout_ffff");
+
+      // TIMEOUT raised from 0 on a hole 65,542 ticks old, timed from the write's transfer
+      wait_transfer(write_id, int'(ticks_to_cycles(real'(RAISE_AGE))) + 400);
+      expected_cause[RAISED] = 1;
+      upper = num_channels + 8 + 20;
+      from = gap_log.size();
+      wait_gap(RAISED, from, found, int'(transfer_cycle[write_id] + upper - cycle));
+      if (found.first_missing != raised_base)
+        fail($sformatf("timeout gap at %08h, expected %08h", found.first_missing, raised_base));
+      wait_delivered(RAISED, raised_base + 1);
+      recover(LONGEST);
+      recover(RAISED);
+      release_isolation();
+      finish_case("timeout_raised_on_old_hole");
+    endtask
+
+    // register writes on A behind a descriptor that B also carries
+
+    static task automatic run_filter_write();
+      localparam int SHARED = 24;
+      localparam bit [31:0] FIRST = 32'h0c00_0000;
+      bit [31:0] copied = FIRST + 34;
+      bit [31:0] status;
+      longint start;
+      int from;
+      int gap_from;
+      int read_id;
+      int ids [$];
+      longint planned [$];
+      gap_event_t found;
+
+      configure_channel(SHARED, FIRST, 0, 0, 0);
+      settle();
+
+      // B's 33 and 34, then A's 34 and CONTROL = 0 at edge 3, 4 or 5
+      // The order between the feeds is free, so B's 33 may be judged after the disable and leave A's 34 held.
+      for (int late = 3; late <= 5; late++) begin
+        write_register(SHARED, REG_EXPECTED, FIRST);
+        settle();
+        isolate(SHARED, 2);
+        from = delivered_log.size();
+        gap_from = gap_log.size();
+        start = cycle + 4;
+        planned = '{start, start + 1, start + 2, start + late};
+        ids.delete();
+        ids.push_back(send_at(1, channel_descriptor(SHARED, FIRST + 33), planned[0]));
+        ids.push_back(send_at(1, channel_descriptor(SHARED, copied), planned[1]));
+        ids.push_back(send_at(0, channel_descriptor(SHARED, copied), planned[2]));
+        ids.push_back(send_at(0, make_config(OP_WRITE, SHARED, REG_CONTROL, 0, take_tag()), planned[3]));
+        settle();
+        foreach (ids[index]) expect_taken(ids[index], planned[index], "item of the disable case");
+        wait_gap(SHARED, gap_from, found);
+        if (gaps_since(SHARED, gap_from) != 1 || found.first_missing != FIRST || found.cause != 2)
+          fail($sformatf("%0d gaps, the first at %08h with cause %0d; expected one at %08h with cause 2",
+                         gaps_since(SHARED, gap_from), found.first_missing, found.cause, FIRST));
+        if (!delivered({6'(SHARED), copied})) begin
+          read_register(SHARED, REG_STATUS, status);
+          if (!status[0] || !status[16 + int'(copied[3:0])])
+            fail($sformatf("%08h was neither delivered nor held after CONTROL = 0 at edge %0d (STATUS %08h)", copied,
+                           late, status));
+        end
+
+        // enable and fill: 34 leaves once in all
+        write_register(SHARED, REG_CONTROL, 1);
+        push(0, channel_descriptor(SHARED, FIRST + 33));
+        settle();
+        expect_range(SHARED, from, FIRST + 33, copied);
+        recover(SHARED);
+        release_isolation();
+        finish_case($sformatf("control_write_at_edge_%0d", late));
+      end
+
+      // the same with an EXPECTED write, behind a read of STATUS
+      // The write empties the window, so only the read ahead of it shows that A's 34 was judged first.
+      write_register(SHARED, REG_EXPECTED, FIRST);
+      settle();
+      isolate(SHARED, 2);
+      gap_from = gap_log.size();
+      hold_writes = 1'b1;
+      start = cycle + 4;
+      planned = '{start, start + 1, start + 2, start + 3, start + 4};
+      ids.delete();
+      ids.push_back(send_at(1, channel_descriptor(SHARED, FIRST + 33), planned[0]));
+      ids.push_back(send_at(1, channel_descriptor(SHARED, copied), planned[1]));
+      ids.push_back(send_at(0, channel_descriptor(SHARED, copied), planned[2]));
+      read_id = send_at(0, make_config(OP_READ, SHARED, REG_STATUS, 0, take_tag()), planned[3]);
+      ids.push_back(read_id);
+      ids.push_back(send_at(0, make_config(OP_WRITE, SHARED, REG_EXPECTED, FIRST + 35, take_tag()), planned[4]));
+      wait_response(read_id);
+      settle();
+      foreach (ids[index]) expect_taken(ids[index], planned[index], "item of the EXPECTED write case");
+      status = response_value[read_id];
+      if (!(delivered({6'(SHARED), copied}) && records[{6'(SHARED), copied}].delivered_cycle < response_cycle[read_id]) &&
+          !(status[0] && status[16 + int'(copied[3:0])]))
+        fail($sformatf("%08h was neither delivered nor held when the STATUS read behind it was answered (STATUS %08h)",
+                       copied, status));
+      apply_held_writes();
+      if (gaps_since(SHARED, gap_from) != 1 || gap_log[gap_from].first_missing != FIRST)
+        fail($sformatf("%0d gaps, expected one at %08h", gaps_since(SHARED, gap_from), FIRST));
+      expect_register(SHARED, REG_EXPECTED, FIRST + 35);
+      recover(SHARED);
+      release_isolation();
+      finish_case("expected_write_behind_read");
+    endtask
+
+    // an arrival 2^31 - 1 ahead beside late copies
+
+    static task automatic run_far_jump();
+      localparam int JUMPED = 26;
+      localparam bit [31:0] FIRST = 32'h0d00_0040;
+      localparam bit [31:0] REACH = 32'h7fff_ffff;
+      bit [31:0] count_before;
+      bit [31:0] count_after;
+      longint start;
+      int from;
+      int gap_from;
+      int ids [$];
+      longint planned [$];
+      gap_event_t found;
+
+      configure_channel(JUMPED, FIRST, 0, 0, 0);
+      settle();
+
+      // 1 to 6 behind on one feed, one per cycle, and the jump at edge 2 on the other: on B, then on A
+      for (int jump_feed = 1; jump_feed >= 0; jump_feed--) begin
+        isolate(JUMPED, 2);
+        from = delivered_log.size();
+        gap_from = gap_log.size();
+        read_register(GLOBAL_CHANNEL, REG_DUPLICATES, count_before);
+        start = cycle + 4;
+        ids.delete();
+        planned.delete();
+        ids.push_back(send_at(jump_feed, channel_descriptor(JUMPED, FIRST + REACH), start + 2));
+        planned.push_back(start + 2);
+        for (int index = 1; index <= 6; index++) begin
+          ids.push_back(send_at(1 - jump_feed, channel_descriptor(JUMPED, FIRST - index), start + index - 1));
+          planned.push_back(start + index - 1);
+        end
+
+        // The late copies lie 2^31 from the jump, which the bench's compare of arrivals cannot order, so the
+        // jump is made the latest arrival once all are in and before its gap event can leave.
+        wait_transfer(ids[ids.size() - 1]);
+        latest_received[JUMPED] = FIRST + REACH;
+        settle();
+        foreach (ids[index]) expect_taken(ids[index], planned[index], "item of the jump case");
+        wait_gap(JUMPED, gap_from, found);
+        if (gaps_since(JUMPED, gap_from) != 1 || found.first_missing != FIRST || found.cause != 2)
+          fail($sformatf("%0d gaps, the first at %08h with cause %0d; expected one at %08h with cause 2",
+                         gaps_since(JUMPED, gap_from), found.first_missing, found.cause, FIRST));
+        expect_deliveries(JUMPED, from, '{FIRST + REACH});
+        expect_register(JUMPED, REG_EXPECTED, FIRST + REACH + 1);
+        read_register(GLOBAL_CHANNEL, REG_DUPLICATES, count_after);
+        expect_moved("DUPLICATES", count_before, count_after, 6, 6);
+        recover(JUMPED);
+
+        // back to the first sequence, which also forgets the late copies
+        write_register(JUMPED, REG_EXPECTED, FIRST);
+        release_isolation();
+        finish_case($sformatf("jump_on_%s", jump_feed == 0 ? "a" : "b"));
+      end
+    endtask
+
     // stimulus file
 
     // seeded random traffic: losses on one line or both, random skews, timeouts, reports and reads
@@ -4065,6 +4276,9 @@ module gau_tb;
       "reset_heads": bench::run_reset_heads();
       "reset_bypass": bench::run_reset_bypass();
       "twin": bench::run_twin();
+      "hole_age": bench::run_hole_age();
+      "filter_write": bench::run_filter_write();
+      "far_jump": bench::run_far_jump();
       default: bench::fail($sformatf("unknown test %s", test_name));
     endcase
     if (!failed) $display("BENCH PASS");
