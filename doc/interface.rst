@@ -390,7 +390,9 @@ Registers
 Registers of channel c are reached with channel = c. A channel field from
 ``NUM_CHANNELS`` to 62 reaches nothing: a write is ignored and a read returns
 zero. Reads of an undefined register return zero, and writes to it or to a
-read-only register are ignored. Every register is cleared by a core reset.
+read-only register are ignored. Bits outside a register's fields read as
+zero, and writes to them are ignored. Every register is cleared by a core
+reset.
 
 Channel registers:
 
@@ -488,9 +490,10 @@ Where requests meet
      - exactly one copy is delivered, whichever is taken first; the other is
        a duplicate
    * - an expected-sequence write and descriptors of its channel behind it
+       on feed A
      - no descriptor of that channel is filtered or classified against the
-       old value; descriptors received after the packet are judged against
-       the new value
+       old value; descriptors received on feed A after the packet are judged
+       against the new value
    * - a register write and a read of the same register
      - taken in feed A order; the read returns the written value
    * - a register write and a descriptor on feed B
@@ -503,6 +506,9 @@ Where requests meet
        membership buffer, and feed A is held only while the buffer is full
    * - a membership write to a list that a walk is reading
      - the order is free: the walk sees the old word or the new one
+   * - a ``MEMBERSHIP`` write and the start of that channel's walk
+     - the order is free; the walk uses the old value or the new one, never a
+       mix
    * - walker write and tagger read on one bitmap word
      - the descriptor is tagged (the specification, Tagging)
    * - a snapshot report during a walk
@@ -510,8 +516,8 @@ Where requests meet
        every pending set walk
    * - a snapshot report for a channel whose set walk is pending
      - the pending set walk is cancelled
-   * - a snapshot report whose gap number is not the channel's latest, or
-       for a channel that is not gapped
+   * - a snapshot report whose gap number is not the channel's latest, for
+       a channel that is not gapped, or for channel ``NUM_CHANNELS`` or above
      - ignored, answered with accepted 0, and counted
    * - a core reset during a transfer
      - the transfer does not happen: ready falls with the reset

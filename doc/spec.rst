@@ -43,7 +43,9 @@ feed 0.5 descriptors per cycle, two 100GbE ports at 500 million minimum-size
 messages per second). Because the second copy of a message is dropped in the
 merge without using a pipeline slot, the pipeline carries about 0.5
 operations per cycle in that case, and the rest serves drains, gap
-operations, replays and configuration.
+operations, replays and configuration. The rate holds for two lines that
+carry the same messages. Drains and timeout gaps are served ahead of the
+feeds, so after losses ready can fall until they are done.
 
 Descriptor classes
 ------------------
@@ -129,8 +131,11 @@ measures the hole now at the head (review case R9).
 Ticks come from ``clk_ref``: one tick per ``clk_ref`` cycle (6.4 ns). The
 gap arbiter visits one channel per cycle in turn. It raises the channel's gap
 flag when the channel has a head hole, ``TIMEOUT`` is not zero, and the time
-since the hole opened is at least ``TIMEOUT`` ticks. A timeout can thus be
-declared up to ``NUM_CHANNELS`` + 8 cycles after it expires.
+since the hole opened is at least ``TIMEOUT`` ticks. A timeout is declared,
+its gap operation committing in P1 four cycles before the gap event is
+sampled on ``egr_desc``, up to ``NUM_CHANNELS`` + 8 cycles after it expires,
+and 3 cycles later for each timeout of another channel that is declared in
+that time.
 
 The start is kept modulo 2^16 ticks, with two flags per channel that the
 scan sets once the hole's age has passed 2^15 and 2^16 ticks. The scan
@@ -250,10 +255,10 @@ thus judged ahead of every register write and read behind its feed A copy.
 Feed B descriptors are issued meanwhile, and a waiting write does not stall
 them.
 
-This is safe because the expected sequence only moves forward, so a head
-that is behind the older expected sequence is behind the current one too,
-and the in-flight compare covers the descriptors that have committed since.
-The one exception is a register write, which can move the expected sequence
+A head that the older expected sequence puts behind is dropped, even where a
+large move in P2 or P3 (an out-of-window arrival or a skip drain) would class
+it otherwise. The in-flight compare covers the descriptors that have
+committed since. The one exception is a register write, which can move the expected sequence
 back and change the enable bit. While a register write is at the head of
 feed A or in P0, P1, P2 or P3, the merge therefore neither filters nor
 issues any descriptor (review case R15). The state holds the write's value
@@ -288,8 +293,9 @@ Gap flags and walk order
 ------------------------
 
 Each channel has a set flag and a clear flag. The walker serves every pending
-clear before any pending set, and serves sets in round-robin order by
-channel. A walk takes its flag when it starts. A walk that has started
+clear before any pending set, and serves clears and sets each in round-robin
+order by channel, with a pointer for each kind. After a reset each kind
+starts from the lowest pending channel. A walk takes its flag when it starts. A walk that has started
 always runs to its end.
 
 A snapshot report (opcode 4) is applied only if its channel is gapped and its
@@ -303,8 +309,8 @@ gap number is the channel's latest. It then, in one commit:
   instrument can sit on four channels and the clear would otherwise remove a
   bit that another gap still needs (review case R3).
 
-A report with an older gap number, or for a channel that is not gapped, is
-ignored, answered with accepted 0 and counted (review case R14: an
+A report with an older gap number, for a channel that is not gapped, or for
+channel ``NUM_CHANNELS`` or above, is ignored, answered with accepted 0 and counted (review case R14: an
 old snapshot must not clear a newer gap).
 
 Invalidation walker
@@ -386,7 +392,8 @@ edge 36. Both lanes are idle from the first clock edge after the reset is
 applied until the first item after it. The membership memory keeps its
 contents but is unused until a channel is configured again.
 The tick counter is cleared with the other core registers and counts on
-from zero, since ``clk_ref``'s domain is not touched.
+from zero (it can count one tick as the reset ends), since ``clk_ref``'s
+domain is not touched.
 
 Reference reset
 ~~~~~~~~~~~~~~~
@@ -394,7 +401,8 @@ Reference reset
 ``ref_rst_n`` resets the ``clk_ref`` domain alone. The tick source stops, so
 the tick counter holds (after at most one tick as the reset is applied), the
 timeouts pause and no timeout gap is declared for that time. Descriptors flow
-as usual. The ticks resume when the reset is released.
+as usual. The ticks resume when the reset is released. If ``clk_ref`` stops,
+``TICKS`` holds and no timeout is declared.
 
 Pipeline and latency
 --------------------
@@ -617,6 +625,7 @@ channel 1 arrives on line B only and never on the expected sequence's own
 slot. In the pipeline model at most one transfer arrives per cycle, feed A
 has a two-entry FIFO and feed B a one-entry FIFO, channel 1 arrives on feed B
 only and either in order or out of window, and only channel 0 times out.
+The pipeline model serves pending clears lowest channel first.
 These cuts keep each run under five minutes.
 
 Decisions
@@ -643,8 +652,7 @@ following, and the RTL must agree.
    the latest point it can. The recent-write term must then include a write
    in the cycle of the P3 read (finding 3). Sampling them in P3 covers that
    write through the running walk.
-#. Clears, and internal operations of one kind, are served lowest channel
-   first.
+#. Internal operations of one kind are served lowest channel first.
 #. A timeout gap operation is directly behind an update of its channel when
    the operation that committed in P1 one cycle earlier changed that
    channel's expected sequence, occupancy map or head-held bit.
