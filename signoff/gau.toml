@@ -66,5 +66,13 @@ scheme = "static"
 from = ["test_mode"]
 reason = "held low in functional operation and changed only between tests, with the clocks stopped"
 
+# The directed runs of make directed are too long for the bench's twelve,
+# and one of them waits out 100,000 ticks, so they count for coverage and
+# mutants through an extra bench.
+[[extra_bench]]
+top = "gau_tb"
+files = ["tb/gau_tb.sv"]
+plusargs = ["+test=hole_age", "+test=filter_write", "+test=far_jump"]
+
 [power]
 workload = "test=workload"

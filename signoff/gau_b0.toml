@@ -72,6 +72,12 @@ scheme = "static"
 from = ["test_mode"]
 reason = "held low in functional operation and changed only between tests, with the clocks stopped"
 
+# directed runs, as for A0
+[[extra_bench]]
+top = "gau_tb"
+files = ["tb/gau_tb.sv"]
+plusargs = ["+test=hole_age", "+test=filter_write", "+test=far_jump"]
+
 [power]
 workload = "test=workload"
 

@@ -1410,7 +1410,7 @@ module gau_tb;
         "timeouts": watchdog_cycles = 120000;
         "stale": watchdog_cycles = 100000;
         "stim": watchdog_cycles = 1000000;
-        "hole_age": watchdog_cycles = 480000;
+        "hole_age": watchdog_cycles = 720000;
         default: watchdog_cycles = 40000;
       endcase
     endfunction
@@ -3894,34 +3894,52 @@ module gau_tb;
       localparam int FULL_TIMEOUT = 65535;
       localparam int RAISED_TIMEOUT = 40;
       localparam int RAISE_AGE = 65542;
+      localparam int OLDEST_TIMEOUT = 40000;
+      localparam int OLDEST_AGE = 100000;
+      localparam int OLDEST_SPACING = 100;
       int seed = 0;
       bit [31:0] base;
       bit [31:0] raised_base;
+      bit [31:0] oldest_base [64];
       longint lower;
       longint upper;
       int id;
       int raised_id;
       int write_id;
+      int oldest [$];
+      int oldest_id [64];
+      int oldest_write_id [64];
       int from;
       gap_event_t found;
 
       void'($value$plusargs("seed=%d", seed));
       configure_channel(LONGEST, 32'h0900_0000, FULL_TIMEOUT, 0, 0);
       configure_channel(RAISED, 32'h0a00_0000, 0, 0, 0);
+      for (int channel = 0; channel < num_channels; channel++)
+        if (channel != LONGEST && channel != RAISED) oldest.push_back(channel);
+      foreach (oldest[index]) configure_channel(oldest[index], {8'h0b, 8'(oldest[index]), 16'h0000}, 0, 0, 0);
       settle();
       base = exp_seq[LONGEST];
       raised_base = exp_seq[RAISED];
+      foreach (oldest[index]) oldest_base[index] = exp_seq[oldest[index]];
       from = gap_log.size();
       isolate(LONGEST, 1);
       expected_cause[RAISED] = -1;
 
-      // one early descriptor opens each hole; the two age side by side, so the run waits out 2^16 ticks once
+      // one early descriptor opens each hole; all age side by side, so the run waits out 100,000 ticks once
       id = send_at(0, channel_descriptor(LONGEST, base + 1), cycle + 4 + seed);
       raised_id = send_at(1, channel_descriptor(RAISED, raised_base + 1), cycle + 204 + seed);
+      foreach (oldest[index])
+        oldest_id[index] = send_at(oldest[index] % 2, channel_descriptor(oldest[index], oldest_base[index] + 1),
+                                   cycle + 404 + seed + index * OLDEST_SPACING);
       wait_transfer(id);
       wait_transfer(raised_id, 400);
+      foreach (oldest[index]) wait_transfer(oldest_id[index], 400);
       write_id = send_at(0, make_config(OP_WRITE, RAISED, REG_TIMEOUT, RAISED_TIMEOUT, take_tag()),
                          transfer_cycle[raised_id] + ticks_to_cycles(real'(RAISE_AGE)));
+      foreach (oldest[index])
+        oldest_write_id[index] = send_at(0, make_config(OP_WRITE, oldest[index], REG_TIMEOUT, OLDEST_TIMEOUT, take_tag()),
+                                         transfer_cycle[oldest_id[index]] + ticks_to_cycles(real'(OLDEST_AGE)));
 
       // TIMEOUT 0xffff
       // Ages are core cycles from the transfer that opens the hole, turned into ticks of the free-running
@@ -3944,10 +3962,26 @@ module gau_tb;
       if (found.first_missing != raised_base)
         fail($sformatf("timeout gap at %08h, expected %08h", found.first_missing, raised_base));
       wait_delivered(RAISED, raised_base + 1);
+      case_ok("timeout_raised_on_old_hole");
+
+      // TIMEOUT set from 0 to 40,000 on holes 100,000 ticks old, on each remaining channel
+      // The age is past 2^16 + 2^15 ticks, and modulo 2^16 it is 34,464, below the new TIMEOUT. The writes
+      // come OLDEST_SPACING cycles apart, so each gap is judged alone.
+      foreach (oldest[index]) begin
+        wait_transfer(oldest_write_id[index], int'(ticks_to_cycles(real'(OLDEST_AGE))) + 400);
+        expected_cause[oldest[index]] = 1;
+        from = gap_log.size();
+        wait_gap(oldest[index], from, found, int'(transfer_cycle[oldest_write_id[index]] + upper - cycle));
+        if (found.first_missing != oldest_base[index])
+          fail($sformatf("channel %0d timeout gap at %08h, expected %08h", oldest[index], found.first_missing,
+                         oldest_base[index]));
+      end
+      foreach (oldest[index]) wait_delivered(oldest[index], oldest_base[index] + 1);
       recover(LONGEST);
       recover(RAISED);
+      foreach (oldest[index]) recover(oldest[index]);
       release_isolation();
-      finish_case("timeout_raised_on_old_hole");
+      finish_case("timeout_set_on_older_hole");
     endtask
 
     // register writes on A behind a descriptor that B also carries
