@@ -75,12 +75,15 @@ include flow/Makefile
 include scripts/scan.mk
 include scripts/xcheck.mk
 include scripts/targets.mk
+include scripts/reset_paths.mk
 include eco/eco.mk
 include flow/views.mk
 
-OWN_CHECKS = scan-shift scan-shift-bad scan-shift-reset-bad reset-xcheck reset-xcheck-bad check-targets check-targets-bad
-B0_CHECKS = scan-shift reset-xcheck eco-targets eco-targets-bad
-B0_NETLIST = SCAN_NETLIST=$(ECO_FINAL).v SCAN_BUILD=build/scan_b0 XCHECK_NETLIST=$(ECO_FINAL).v XCHECK_BUILD=build/xcheck_b0
+OWN_CHECKS = scan-shift scan-shift-bad scan-shift-reset-bad reset-xcheck reset-xcheck-bad check-targets check-targets-bad \
+  reset-paths reset-paths-bad
+B0_CHECKS = scan-shift reset-xcheck eco-targets eco-targets-bad reset-paths
+B0_NETLIST = SCAN_NETLIST=$(ECO_FINAL).v SCAN_BUILD=build/scan_b0 XCHECK_NETLIST=$(ECO_FINAL).v XCHECK_BUILD=build/xcheck_b0 \
+  RESET_DB=$(ECO_FINAL).odb RESET_SPEF=$(ECO_FINAL).spef RESET_SDC=constraints/gau_func_b0.sdc RESET_BUILD=build/reset_paths_b0
 
 # Sign-off from a clean checkout, outside CI: A0's flow to GDS and B0's ECO
 # on it, the whole command on each in both modes, and the project's own
@@ -112,4 +115,4 @@ release:
 	$(SIGNOFF_B0) --release --out build/signoff/gau_b0_release
 
 clean:
-	rm -rf build/signoff build/reference build/model build/flow build/ci build/eco build/views build/scan build/scan_b0 build/xcheck build/xcheck_b0 build/targets
+	rm -rf build/signoff build/reference build/model build/flow build/ci build/eco build/views build/scan build/scan_b0 build/xcheck build/xcheck_b0 build/targets build/reset_paths build/reset_paths_b0

@@ -53,7 +53,9 @@ set_output_delay {*}$ref -min 0 $ref_outputs
 
 # Both resets assert asynchronously and are released through the two-flop
 # synchronizer of their own domain, so only a bound applies to the pin. The
-# bound still covers the path that gates the ready outputs.
+# assertion reaches the ready outputs and the synchronous resets through the
+# synchronizers' clear pins, which are timed only with clear arcs enabled
+# (sta_preset_clear_arcs_enabled). The flow and make reset-paths enable them.
 set resets [get_ports {core_rst_n ref_rst_n}]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets

@@ -31,6 +31,11 @@ report_tns -min -digits 1 >> $reports/final_slack.txt
 report_checks -path_delay max -scenes slow -group_path_count 50 -endpoint_path_count 1 \
   -fields {fanout capacitance slew} -digits 1 > $reports/final_setup.txt
 report_checks -path_delay min -scenes fast -group_path_count 50 -endpoint_path_count 1 -digits 1 > $reports/final_hold.txt
+set resets [get_ports {core_rst_n ref_rst_n}]
+report_checks -path_delay max -scenes slow -from $resets -to [get_ports {feed_a_ready feed_b_ready}] \
+  -endpoint_path_count 1 -group_path_count 2 -fields {fanout slew} -digits 1 > $reports/final_reset.txt
+report_checks -path_delay max -scenes slow -from $resets -group_path_count 5 -endpoint_path_count 1 \
+  -fields {fanout slew} -digits 1 >> $reports/final_reset.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.txt
 report_design_area
 puts [exec cat $reports/final_slack.txt]

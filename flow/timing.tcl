@@ -33,6 +33,11 @@ report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_
 report_checks -path_delay max -scenes slow -group_path_count 100000 -endpoint_path_count 1 \
   -format end -digits 1 > $reports/place_endpoints.txt
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/place_hold.txt
+set resets [get_ports {core_rst_n ref_rst_n}]
+report_checks -path_delay max -scenes slow -from $resets -to [get_ports {feed_a_ready feed_b_ready}] \
+  -endpoint_path_count 1 -group_path_count 2 -digits 1 > $reports/place_reset.txt
+report_checks -path_delay max -scenes slow -from $resets -group_path_count 5 -endpoint_path_count 1 \
+  -digits 1 >> $reports/place_reset.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.txt
 report_design_area
 puts [exec cat $reports/place_slack.txt]
