@@ -139,17 +139,18 @@ $(FLOW_BUILD)/route.png: $(FLOW_BUILD)/6_final.gds flow/route_picture.py
 	$(PYTHON_EXE) flow/route_picture.py $< $@
 
 # floorplan and scan targets
-CHECK = env CHECK_DB=$(1) CHECK_SETTINGS=$(2) openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
+CHECK_SETTINGS = flow/config.mk scripts/targets.mk
+CHECK = env CHECK_DB=$(1) CHECK_SETTINGS='$(2)' openroad -exit -no_init -threads 1 scripts/check_floorplan.tcl
 
 flow-check: $(FLOW_BUILD)/3_6_timing.odb
-	set -o pipefail; $(call CHECK,$<,flow/config.mk) 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
+	set -o pipefail; $(call CHECK,$<,$(CHECK_SETTINGS)) 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
 
 # The check must fail on a macro turned R90 and on a top layer above M7.
 flow-check-bad: $(FLOW_BUILD)/3_5_place.odb
 	@mkdir -p $(FLOW_BUILD)/tests
 	TURN_FROM=$< TURN_TO=$(FLOW_BUILD)/tests/turned_macro.odb \
 	  openroad -exit -no_init -threads 1 tests/cases/turn_macro.tcl > $(FLOW_BUILD)/tests/turn_macro.log 2>&1
-	! $(call CHECK,$(FLOW_BUILD)/tests/turned_macro.odb,flow/config.mk) > $(FLOW_BUILD)/tests/turned_macro.log 2>&1
+	! $(call CHECK,$(FLOW_BUILD)/tests/turned_macro.odb,$(CHECK_SETTINGS)) > $(FLOW_BUILD)/tests/turned_macro.log 2>&1
 	grep "is turned R90" $(FLOW_BUILD)/tests/turned_macro.log
 	! $(call CHECK,$<,tests/cases/wrong_layer.mk) > $(FLOW_BUILD)/tests/wrong_layer.log 2>&1
 	grep "MAX_ROUTING_LAYER is M8" $(FLOW_BUILD)/tests/wrong_layer.log
@@ -168,7 +169,7 @@ ci-placed: $(FLOW_BUILD)/3_5_place.odb
 	$(call stage,ci_checks)
 
 ci-floorplan: $(FLOW_BUILD)/3_5_place.odb
-	set -o pipefail; env time -f 'check_floorplan: %e s' $(call CHECK,$<,flow/config.mk) 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
+	set -o pipefail; env time -f 'check_floorplan: %e s' $(call CHECK,$<,$(CHECK_SETTINGS)) 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
 
 ci-early: $(FLOW_BUILD)/3_5_place.odb
 	env time -f 'early: %e s' signoff run $(SIGNOFF_CONFIG) --early $< -j $(THREADS)

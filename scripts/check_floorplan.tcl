@@ -5,15 +5,17 @@ proc fail {text} {
   lappend failures $text
 }
 
-# settings
+# settings, later files overriding earlier ones
 set settings {}
-set file [open $::env(CHECK_SETTINGS)]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach path $::env(CHECK_SETTINGS) {
+  set file [open $path]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set settings $name $value
+    }
   }
+  close $file
 }
-close $file
 foreach name {OUTLINE_ASPECT CORE_UTILIZATION UTILIZATION_BAND MIN_ROUTING_LAYER MAX_ROUTING_LAYER SCAN_CHAINS} {
   if {![dict exists $settings $name]} {
     fail "the settings give no $name"
