@@ -18,4 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
+# clear arcs, so the reset pins keep their arcs to the ready outputs
+set sta_preset_clear_arcs_enabled 1
+
 write_timing_model -library_name gau_$corner -cell_name gau $::env(VIEW_OUT)
