@@ -53,19 +53,21 @@ proc slew_drivers {} {
       continue
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
     }
   }
-  dict keys $drivers
+  dict values $drivers
 }
 
+# Cells are taken by object: the database spells bracketed names with
+# escapes, so a lookup by the timer's name finds nothing.
 for {set round 0} {$round < 3} {incr round} {
   set swapped 0
-  foreach name [slew_drivers] {
-    set inst [$block findInst $name]
-    set faster [slvt_of [$inst getMaster]]
+  foreach cell [slew_drivers] {
+    set faster [slvt_of [[sta::sta_to_db_inst $cell] getMaster]]
     if {$faster ne ""} {
-      replace_cell [get_cells $name] $faster
+      replace_cell $cell $faster
       incr swapped
     }
   }
