@@ -403,39 +403,44 @@ proc faster_twin {inst} {
   return $name
 }
 
-set setup_swaps 0
-for {set round 1} {$round <= 20} {incr round} {
-  set cells {}
-  foreach path [find_timing_paths -path_delay max -scenes [lindex $::env(CORNERS) 0] -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $setup_margin] {
-    set slowest ""
-    set worst 0.0
-    set previous ""
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      set arrival [get_property $point arrival]
-      if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-        set delay [expr {$arrival - $previous}]
-        if {$delay > $worst && ![$inst isDoNotTouch] && [faster_twin $inst] ne ""} {
-          set worst $delay
-          set slowest $inst
+proc swap_for_setup {margin} {
+  set swaps 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set cells {}
+    foreach path [find_timing_paths -path_delay max -scenes [lindex $::env(CORNERS) 0] -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+      set slowest ""
+      set worst 0.0
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          set delay [expr {$arrival - $previous}]
+          if {$delay > $worst && ![$inst isDoNotTouch] && [faster_twin $inst] ne ""} {
+            set worst $delay
+            set slowest $inst
+          }
         }
+        set previous $arrival
       }
-      set previous $arrival
+      if {$slowest ne ""} {
+        dict set cells [$slowest getName] $slowest
+      }
     }
-    if {$slowest ne ""} {
-      dict set cells [$slowest getName] $slowest
+    if {![dict size $cells]} {
+      break
+    }
+    dict for {name inst} $cells {
+      replace_cell $name [faster_twin $inst]
+      incr swaps
     }
   }
-  if {![dict size $cells]} {
-    break
-  }
-  dict for {name inst} $cells {
-    replace_cell $name [faster_twin $inst]
-    incr setup_swaps
-  }
+  return $swaps
 }
+
+set setup_swaps [swap_for_setup $setup_margin]
 puts "eco: setup: $setup_swaps cells swapped to SLVT on paths under $setup_margin ps at SS"
 summary setup
 write_db $build/0_setup.odb
@@ -521,6 +526,11 @@ puts "eco: transition: $resized drivers resized, $buffered buffers added"
 if {$round > $rounds} {
   refresh_parasitics
 }
+
+# Larger drivers and buffers can slow a path that held its margin, so the
+# setup swaps run again, up to the slack that setup had before this step.
+set swaps [swap_for_setup [expr {max($setup_margin, [lindex $setup_start 0] + 0.1)}]]
+puts "eco: transition: $swaps cells swapped to SLVT for setup"
 summary slew
 guard_setup transition $setup_start
 write_db $build/1_slew.odb
