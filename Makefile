@@ -90,18 +90,19 @@ B0_NETLIST = SCAN_NETLIST=$(ECO_FINAL).v SCAN_BUILD=build/scan_b0 XCHECK_NETLIST
 # checks on each final netlist and database, and once on their bad inputs.
 # A0's sign-off and own checks run while B0's ECO builds, and B0's own
 # checks beside its sign-off. It takes hours. RECORD=1 renews
-# runs/signoff.csv from this run's figures, and RELEASE=1 judges both with
-# the release bars.
-SIGNOFF_FLAGS = $(if $(RECORD),--record) $(if $(RELEASE),--release)
+# runs/signoff.csv from this run's figures, and RELEASE=1 then judges both
+# again with the release bars. The command takes the two in separate runs.
 
 signoff:
 	$(MAKE) -k -j4 signoff-a0 signoff-b0 checks-a0 checks-b0
 
 signoff-a0: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/route.png
-	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/gau
+	$(SIGNOFF) $(if $(RECORD),--record) --out build/signoff/gau
+	$(if $(RELEASE),$(SIGNOFF) --release --out build/signoff/gau_release)
 
 signoff-b0: $(ECO_FINAL).gds $(ECO_BUILD)/compare.txt
-	$(SIGNOFF_B0) $(SIGNOFF_FLAGS) --out build/signoff/gau_b0
+	$(SIGNOFF_B0) $(if $(RECORD),--record) --out build/signoff/gau_b0
+	$(if $(RELEASE),$(SIGNOFF_B0) --release --out build/signoff/gau_b0_release)
 
 checks-a0: $(FLOW_BUILD)/6_final.gds
 	$(MAKE) -j1 -k $(OWN_CHECKS)

@@ -11,7 +11,10 @@ database unchanged.
 Every figure here comes from ECO run 2 (runs, record "ECO run 2: B0
 routed among A0's wires"): ``make eco THREADS=10`` at commit 6f8797b on
 A0's final database of sign-off run 5, with 4 threads for repair and 12
-for detailed routing, and the sign-off of its result.
+for detailed routing, and the sign-off of its result. That is B0 of
+release 1.0. B0 of release 1.1, on the A0 laid out from the mended RTL,
+has not been signed off (runs, record "Release 1.1"), and the setup
+swaps after the transition repair (step 2 below) came in for it.
 
 What B0 keeps
 -------------
@@ -118,7 +121,10 @@ database before it, at SS, TT and FF in one session, and then:
    its driver resized until the net is under 99 ps, first to a faster
    threshold voltage of the same size, then to larger sizes. A resize
    stands only if no net at the driver's inputs goes over the limit. Nets
-   that no size mends are buffered one at a time.
+   that no size mends are buffered one at a time. The setup swaps of
+   step 1 then run again, up to 0.1 ps above the worst slack before this
+   step, since larger drivers and buffers can slow a path that held its
+   margin.
 #. Hold (2_hold.odb). The cells of each path under 3 ps of hold slack at
    any corner take a slower threshold voltage, from the endpoint back, as
    long as the setup slack at their pins stays positive and setup at SS

@@ -84,7 +84,7 @@ run (``+test=`` name) or flow run that covers it.
      - moderate
      - Ready outputs are gated by the asynchronously asserted synchronized
        reset.
-     - resets
+     - resets, ``make reset-paths``
    * - R9
      - With two holes and a lagging line, one hole time per channel declares
        a gap at T, before the second missing descriptor arrives at 1.3 T.

@@ -377,7 +377,14 @@ edge 2, the clear takes edges 3 to 34, ready is high after edge 35 and the
 first transfer can take place at edge 36 (specification, Core reset).
 ``ref_rst_n`` only stops the timeout ticks (specification, Reference reset).
 Neither reset needs to be timed against a clock at the pins. In functional
-mode each has a bound of 1.0 ns from the pin and no hold check.
+mode each has a bound of 1.0 ns from the pin and no hold check. The
+assertion reaches the ready outputs and the synchronous resets through
+the synchronizers' clear pins, so a timer must have clear arcs enabled to
+see it (OpenSTA: ``sta_preset_clear_arcs_enabled``), and the Liberty views
+carry the arcs from ``core_rst_n`` to both ready outputs. At SS
+``core_rst_n`` reaches ``feed_a_ready`` in 408 ps, within the 500 ps that
+the bound leaves after the output delay, and the lane registers'
+synchronous resets in 743 ps.
 
 Port budgets
 ------------

@@ -220,6 +220,14 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 14,000
+   * - :doc:`release_1_1` (release 1.1, A0)
+     - A0 of release 1.1 (mended RTL, commit a8e2214) from an empty build folder to GDS, SIGNOFF PASS with the release bars; B0's ECO on it not yet signed off
+     - 3.1
+     - 0
+     - 3.8
+     - 0
+     - 0
+     - 14,315
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3
@@ -232,8 +240,9 @@ router's violations. Area is report_design_area's, cells and macros.
 ECO runs 1 and 2 are B0's ECO (eco/) on A0's database, and their rows
 give B0's slack under B0's constraints as sign-off timed it, cells and
 macros for area. :doc:`synth_sizes` gives the cell counts at 40, 48 and 56 channels. The
-placement picture of route run 1 is place.png: macros in yellow, flops in blue,
-other cells in green, taps in grey and signal pins in red. The routed
-picture of route run 5 after its last repair is route.png: macros in gold,
+placement picture of release 1.1's A0 after timing repair is place.png:
+macros in yellow, flops in blue, other cells in green, taps in grey and
+signal pins in red. The routed picture of release 1.1's A0 after its last
+repair is route.png: macros in gold,
 cell rows in grey, M3 in blue and M4 in green (wires longer than 5 um
 only), signal pins in red outside the die edge.

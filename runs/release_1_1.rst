@@ -1,0 +1,239 @@
+Release 1.1: the mended RTL, A0 laid out again and B0's ECO on it
+===================================================================
+
+Release 1.0 had three faults in its RTL and one untimed path. A head hole
+was aged modulo 2^16 ticks, so with ``TIMEOUT`` near 0xFFFF its gap came
+periods of 65,536 ticks late or never, and a ``TIMEOUT`` set on an old hole
+was judged against the wrapped age. A feed A copy dropped against a feed B
+copy that a replay then sent back left its FIFO, so a feed A register
+write behind it could be judged before the message. The merge's assertion
+on the head flags failed on legal input after a jump of about 2^31. And
+the reset assertion through the synchronizers' clear pins to the ready
+outputs and the synchronous resets was never timed, because OpenSTA leaves
+clear arcs out unless ``sta_preset_clear_arcs_enabled`` is set.
+
+The mends (commits c9ad0fb, ab8bff0, b4569f3, 55ea0b1 and 9ceb45e) changed
+RTL, constraints' comments, the flow's common setup and its reports, so
+A0 was laid out again in one run to GDS and B0's ECO was run again,
+unchanged in method, on the new routed database.
+
+Mends and their runs
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - fault
+     - mend
+     - run on release 1.0's RTL
+   * - hole age
+     - two sticky flags per channel with the hole start (past 2^15 and
+       past 2^16 ticks), set by the arbiter's scan, dropped when the hole
+       restarted since the scan read its start, cleared by a restart, used
+       by the scan and the P1 re-check
+     - ``hole_age``: ``BENCH FAIL cycle 419620 (hole_age): no gap event
+       on channel 29 within 419313 cycles``
+   * - feed A order
+     - a loss of the relied-on feed B copy stops feed A's configuration
+       packets until feed B has judged every entry it held then
+     - ``filter_write``: ``BENCH FAIL cycle 200 (filter_write): 0c000022
+       was neither delivered nor held after CONTROL = 0 at edge 3 (STATUS
+       00000102)``
+   * - flag assertion
+     - the behind flag is checked against the channel state of the cycle
+       it was taken from
+     - ``far_jump``: ``%Error: gau_merge.sv:291: Assertion failed in
+       gau_tb.dut.merge``
+   * - reset assertion
+     - clear arcs enabled in every flow stage and in the Liberty views;
+       reports ``place_reset.txt`` and ``final_reset.txt``; own check
+       ``make reset-paths``
+     - no path from ``core_rst_n`` to ``feed_a_ready`` was timed
+
+The three runs were written from the specification, and each passes on
+the mended RTL. Keeping the dropped feed A
+entry in its FIFO for a second read was tried first for the feed A fault.
+It passed the new run but failed the replay run's existing twin cases
+(``DUPLICATES moved by 2, expected 1`` after ``twin_3_later_on_b``, and
+``120 loaded 17 cycles after the first item was taken, not 18 or 19``
+once the count was deferred), because the kept copy changed which copy
+of 120 went first and when. The mend that stands changes nothing unless
+a relied-on copy is lost.
+
+The mutant draw left one survivor on the mended RTL: the P0 read of one
+channel's "past 2^16 ticks" flag stuck at 0. ``hole_age``'s third case
+was then extended from one channel to the 46 channels that the first two
+cases leave free. A scratch copy of the RTL with channel 5's term removed
+failed the extended run (``no gap event on channel 5 within 76 cycles``)
+and passed the earlier one. With the directed runs listed as an extra
+bench, the draw is caught 30 of 30 and 20 of 20 (29 of 30 by the design's
+own bench alone, which is what a release counts).
+
+Synthesis and CI
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - cells
+     - flops
+     - area with macros (um2)
+   * - release 1.0
+     - 53,214
+     - 8,429
+     - 12,113.8
+   * - hole-age mend alone
+     - 54,348
+     - 8,532
+     - 12,265.9
+   * - feed A mend alone
+     - 53,341
+     - 8,437
+     - 12,141.8
+   * - both (release 1.1)
+     - 55,637
+     - 8,540
+     - 12,378.9
+
+The flags add 103 flops and a few hundred gates, and ABC's delay
+mapping reshuffles far more than that. CI's placement, which is not
+timing-driven, then filled 56.2% of the core, against 54.9% for 1.0 and a
+band that ended at 55%. The outline is a locked goal, so the band of the
+floorplan and target checks moved to 57% (scripts/targets.mk), and the
+52% target stays open.
+
+A clean clone of commit 9ceb45e passed ``.ci/run`` under ``env -i`` with
+an empty HOME and ``THREADS=4`` beside A0's detailed route in 15 min 8 s
+(``make test`` 908 s; bench 26 s, mutants 153 s with the extra bench,
+coverage 41 s, reference 62 s, directed 6 s, synthesis 190 s, repair 348 s).
+
+A0
+--
+
+The build folder was empty. ``make flow-gds THREADS=10`` ran with
+commit c9ad0fb's RTL and the flow and constraints of commit b4569f3 (the
+files were committed while the run went on, and no stage input changed
+after it started).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - run time
+   * - synthesis
+     - 122 s
+   * - floorplan, power grid, scan swap
+     - 15 s, 13 s, 15 s
+   * - global placement, stitch, repair, detailed placement
+     - 964 s, 17 s, 63 s, 28 s
+   * - timing repair, clock tree, tree repair
+     - 315 s, 62 s, 169 s
+   * - global routing
+     - 491 s
+   * - detailed routing (14 threads)
+     - 3,367 s, 27.4 GB
+   * - extraction, last repair, finish, GDS
+     - 43 s, 86 s, 106 s, 13 s
+
+Detailed routing converged in five iterations, two fewer than 1.0's
+seven::
+
+   iteration      0       1       2     3    4
+   markers   18,882   2,792   2,016    27    0
+
+The last repair stopped at its first run. The only net over 160 ps at SS
+was driven by ``seqwin.p1_select[0]$_DFF_P_`` (four pins at 172 ps), and
+the stage looked the driver up by the timer's name, which the database
+spells with escaped brackets::
+
+    Error: route_repair.tcl, 76 invalid command name "NULL"
+
+Commit a8e2214 takes the drivers as timer objects, as the setup swaps
+already did. ``make signoff THREADS=10 RECORD=1`` then kept every stage
+up to detailed routing by content and ran the rest: 16 swaps (the driver,
+and 15 cells on paths under 3 ps at SS), leaving setup at +3.1 ps at SS,
+hold at +0.7 ps at FF in the flow's own timing and no pin over its limit.
+
+The same command asked for ``--record`` and ``--release`` in one run,
+which the signoff command refuses (``SIGNOFF ERROR: CI and releases
+compare figures with the record; write it in a run of your own``). A0's
+sign-off was then run twice by hand, first with ``--record`` (SIGNOFF
+PASS gau: 28 passed, 16 figures written to runs/signoff.csv), then with
+``--release``::
+
+    PASS  slack        39 of 39 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  routing      6 of 6 items passed, 774 s
+    PASS  gatesim      24 of 24 items passed, 975 s
+    PASS  drc          3 of 3 items passed, 1131 s
+    PASS  mutants      2 of 2 items passed, 1188 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The Makefile's ``signoff-a0`` and ``signoff-b0`` now run the two in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - synthesized cells (signoff's count)
+     - 53,200
+     - 55,623
+   * - placed cells, cell area
+     - 58,400, 8,499.3 um2
+     - 61,179, 8,813.9 um2
+   * - utilization of the core
+     - 54.6%
+     - 55.8%
+   * - wire
+     - 544,428 um
+     - 568,785 um
+   * - setup, func, SS / TT / FF
+     - +3.1 / +138.6 / +207.4 ps
+     - +3.1 / +149.1 / +213.4 ps
+   * - hold, func, SS / TT / FF
+     - +16.2 / +9.6 / +0.4 ps
+     - +16.4 / +9.3 / +3.8 ps
+   * - skew, clk_core, SS / FF
+     - 55.8 / 37.4 ps
+     - 63.3 / 45.7 ps
+   * - IR drop, VDD / VSS; power at TT
+     - 2.05% / 1.99%; 91.6 mW
+     - 2.05% / 1.99%; 92.2 mW
+
+A0's own checks passed and each bad input failed::
+
+    SCAN SHIFT PASS (16 chains, 8,536 scan flops); two swapped chains and a reset pulse in mid-shift: SCAN SHIFT FAIL
+    xcheck: 834 cycles checked (RESET XCHECK PASS); a lane flop without its reset: FAIL control egr_desc kind [65:64] unknown in 23 cycles
+    check_targets: PASS (utilization 55.8% in the band 50% to 57%); swapped feed pins, every cell SLVT, tightened limits and a database without a tree each FAIL
+    reset_paths: SS core_rst_n to ready outputs, 2 endpoints, worst feed_a_ready arrival 408.0 ps required 500.0 ps slack 92.0 ps
+    reset_paths: SS core_rst_n to egr_desc registers, 66 endpoints, worst tagger.egr_desc[41]$_SDFF_PN0_/D arrival 743.3 ps required 980.3 ps slack 237.0 ps
+    reset_paths: SS core_rst_n to egr_inv registers, 45 endpoints, worst walker.egr_inv[19]$_SDFF_PN0_/D arrival 680.0 ps required 977.0 ps slack 297.1 ps
+    reset_paths: SS ref_rst_n to every endpoint, 5 endpoints, worst timebase.ref_toggle$_SDFF_PN0_/D arrival 176.0 ps required 978.3 ps slack 802.3 ps
+    RESET PATHS PASS at SS, TT and FF; with a 50 ps bound: RESET PATHS FAIL, on the ready outputs first
+
+The signoff command's own slack check reports the ready outputs only
+from the synchronizer's clock (``core_reset.stage2$_DFF_PN0_/QN to
+feed_a_ready``, +90.2 ps at SS), never from the reset pin.
+
+``make -j3 views-a0`` built A0's hand-off views in 139 s. Each corner's
+Liberty view has a combinational arc from ``core_rst_n`` to
+``feed_a_ready`` and to ``feed_b_ready``.
+
+B0
+--
+
+The first ECO run, started by ``make signoff``, stopped in the first
+round's transition step. 184 drivers were resized and 255 buffers added
+for 2,464 data pins over 110 ps, and setup at SS went from +3.1 ps to
+-16.6 ps on 29 endpoints, against the step's guard::
+
+    Error: eco.tcl, 525 eco: transition made setup worse at SS: WNS 3.1 to -16.6 ps, TNS 0.0 to -118.0 ps, 0 to 29 endpoints
+
+Commit a7e07c2 runs the setup step's swaps again after the transition
+repair, up to 0.1 ps above the slack before it. The second run made 14
+swaps there and left setup at +3.9 ps at SS with no data pin over 110 ps.
