@@ -234,6 +234,6 @@ for 2,464 data pins over 110 ps, and setup at SS went from +3.1 ps to
 
     Error: eco.tcl, 525 eco: transition made setup worse at SS: WNS 3.1 to -16.6 ps, TNS 0.0 to -118.0 ps, 0 to 29 endpoints
 
-Commit a7e07c2 runs the setup step's swaps again after the transition
+Commit fed9029 runs the setup step's swaps again after the transition
 repair, up to 0.1 ps above the slack before it. The second run made 14
 swaps there and left setup at +3.9 ps at SS with no data pin over 110 ps.

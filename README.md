@@ -24,7 +24,7 @@ failed on its bad inputs. A0 of release 1.1 is signed off.
 
 B0 of release 1.1 is not signed off yet. Its ECO on the new A0 first
 stopped at its own setup guard after the transition repair, and with
-the mend of commit a7e07c2 (setup swaps after that repair) it passed the
+the mend of commit fed9029 (setup swaps after that repair) it passed the
 first round's repair; its routing, second and third rounds, sign-off and
 own checks had not ended when this was written. The B0 table below is
 release 1.0's B0, on release 1.0's A0. Release 1.0 is commit e8318de.
