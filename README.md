@@ -128,14 +128,18 @@ pictures need KLayout's Python module.
 
 ## RTL freeze
 
-The RTL was frozen at commit 9ce3d7a. It has changed once since, for the
-setup miss of sign-off run 1: the I1 merge judges each FIFO head by enable
+The RTL was frozen at commit 9ce3d7a. It has changed twice since. The
+first change was for the setup miss of sign-off run 1: the I1 merge judges each FIFO head by enable
 and behind flags computed a cycle earlier, which takes the channel lookup
 and the sequence compare out of the head reload loop (commits 70bd963 and
 a4d88fb). The specification was changed first, reviewed again from the
 requirements and the specification alone (review cases R18 to R23), and the
 bench was extended from the review's cases. The revision costs one cycle of
-in-order latency (8 of the 9 allowed). Coverage is measured in CI.
+in-order latency (8 of the 9 allowed). The second change is release
+1.1's mends (commit c9ad0fb): the hole-age flags, the stop of feed A's
+configuration packets behind a lost feed B copy, and the merge's flag
+assertion, each with a directed run that failed on release 1.0's RTL.
+Coverage is measured in CI.
 
 ## Test command
 
