@@ -98,7 +98,9 @@ database, `signoff run signoff/gau_b0.toml -j 10 --record` and B0's own
 checks on its result. The release build at commit e8318de repeated the
 ECO's every count and `make eco-compare`'s table digit for digit, and its
 `signoff run signoff/gau_b0.toml --release` ended SIGNOFF PASS. B0's
-change summary is doc/b0_change.rst.
+change summary is doc/b0_change.rst. No script or patch of release 1.0's
+ECO is tied to its layout: eco/ and the bad-input cases in tests/cases
+act on whichever database they are given, so none is left over.
 
 | target | limit | measured | check |
 |---|---|---|---|
