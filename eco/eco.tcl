@@ -643,6 +643,11 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 }
 puts "eco: hold: $swapped cells swapped to a slower threshold voltage"
 
+# Hold buffers load the paths they sit on, so the setup swaps run again as
+# after the transition repair.
+set swaps [swap_for_setup [expr {max($setup_margin, [lindex $setup_start 0] + 0.1)}]]
+puts "eco: hold: $swaps cells swapped to SLVT for setup"
+
 # No clock sink may have changed its outline or pins.
 dict for {name master} $sinks {
   set now [[$block findInst $name] getMaster]
