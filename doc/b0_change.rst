@@ -13,8 +13,9 @@ routed among A0's wires"): ``make eco THREADS=10`` at commit 6f8797b on
 A0's final database of sign-off run 5, with 4 threads for repair and 12
 for detailed routing, and the sign-off of its result. That is B0 of
 release 1.0. B0 of release 1.1, on the A0 laid out from the mended RTL,
-has not been signed off (runs, record "Release 1.1"), and the setup
-swaps after the transition repair (step 2 below) came in for it.
+has not been built (runs, record "Release 1.1": its first round's
+routing stops with DRT-0218), and the setup swaps after the transition
+and hold repairs (steps 2 and 3 below) came in for it.
 
 What B0 keeps
 -------------
@@ -124,7 +125,7 @@ database before it, at SS, TT and FF in one session, and then:
    that no size mends are buffered one at a time. The setup swaps of
    step 1 then run again, up to 0.1 ps above the worst slack before this
    step, since larger drivers and buffers can slow a path that held its
-   margin.
+   margin. The hold step below ends the same way.
 #. Hold (2_hold.odb). The cells of each path under 3 ps of hold slack at
    any corner take a slower threshold voltage, from the endpoint back, as
    long as the setup slack at their pins stays positive and setup at SS

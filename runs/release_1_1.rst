@@ -236,4 +236,38 @@ for 2,464 data pins over 110 ps, and setup at SS went from +3.1 ps to
 
 Commit fed9029 runs the setup step's swaps again after the transition
 repair, up to 0.1 ps above the slack before it. The second run made 14
-swaps there and left setup at +3.9 ps at SS with no data pin over 110 ps.
+swaps there and left setup at +3.9 ps at SS with no data pin over 110 ps,
+and then stopped at the hold step's guard: 11 swaps to slower cells and
+22 hold buffers took setup at SS to +2.2 ps, still positive everywhere::
+
+    Error: eco.tcl, 654 eco: hold made setup worse at SS: WNS 3.9 to 2.2 ps, TNS 0.0 to 0.0 ps, 0 to 0 endpoints
+
+Commit 2966c3b runs the swaps after the hold repair as well. The third
+run's repair ended with setup at +4.2 ps at SS, hold at +3.0 ps at FF and
+no data pin over 110 ps (184 drivers resized, 255 transition buffers,
+22 hold buffers, 14 + 3 setup swaps). Its routing step then stopped at
+once::
+
+    eco: 1253 nets without wires
+    eco: 486 cells take the access points of an unchanged cell of their class, 639 classes
+    eco: 15 cells without an unchanged cell of their class, 15 moved, 27 kept wires removed
+    eco: 2491 kept nets meet a pin in another gcell than its access point and are routed again, 20 clock nets that do keep their wires
+    [WARNING DRT-0215] Pin _054226_/Y not covered by guide.
+    [ERROR DRT-0218] Guide is not connected to design for net config_value\[24\]
+    [ERROR DRT-0218] Guide is not connected to design for net merge.p0_select\[20\]
+    [ERROR DRT-0218] Guide is not connected to design for net merge.p1_key\[23\]
+
+The three drivers were changed in place (``_054226_`` and ``_063460_``
+INVx4 swapped to SLVT, ``_061209_`` INVx1 resized to INVx2, none moved).
+Of the three nets only ``merge.p0_select[20]`` lost its wires to the
+change and took new guides from the incremental global route; the other
+two are kept nets routed again from A0's guides. Why no guide reaches
+these output pins was not found in the session, so B0 of release 1.1
+was not routed, timed or signed off, and its own checks did not run.
+
+Not done
+--------
+
+- B0 of release 1.1: the routing stop above; its ECO, sign-off with the
+  release bars and own checks are still to run.
+- The ECO's two new swap passes have run only in this first round.

@@ -22,12 +22,17 @@ mended RTL in a build folder that started empty, and at commit a8e2214
 checks, every recorded figure repeated, and every own check passed and
 failed on its bad inputs. A0 of release 1.1 is signed off.
 
-B0 of release 1.1 is not signed off yet. Its ECO on the new A0 first
-stopped at its own setup guard after the transition repair, and with
-the mend of commit fed9029 (setup swaps after that repair) it passed the
-first round's repair; its routing, second and third rounds, sign-off and
-own checks had not ended when this was written. The B0 table below is
-release 1.0's B0, on release 1.0's A0. Release 1.0 is commit e8318de.
+B0 of release 1.1 is not built. On the new A0 the ECO's first round
+stopped twice at its own setup guard, after the transition repair and
+after the hold repair, and commits fed9029 and 2966c3b run the setup
+swaps again after each (setup +4.2 ps at SS and hold +3.0 ps at FF after
+the first round's repair). Its routing step then stopped with DRT-0218
+("Guide is not connected to design") on three nets, each driven by a cell
+that the round swapped or resized in place (`_054226_`, `_061209_`,
+`_063460_`, whose output pins no guide covers). The cause has not been
+found, so B0 of release 1.1 has no database, sign-off or own checks. The
+B0 table below is release 1.0's B0, on release 1.0's A0. Release 1.0 is
+commit e8318de.
 
 ## Documents
 
@@ -157,9 +162,11 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-9ceb45e, run under `env -i` with an empty HOME and `THREADS=4` beside
-A0's 14-thread detailed route, passed `.ci/run` in 15 min 8 s, flow
-repair (5.8 min) and synthesis (3.2 min) the most. Synthesis calls the
+0291dbe (later commits change documents and the ECO, which CI does not
+run), under `env -i` with an empty HOME and `THREADS=4` beside B0's ECO,
+passed `.ci/run` in 13 min 58 s; a clone of 9ceb45e beside A0's 14-thread
+detailed route took 15 min 8 s, flow repair (5.8 min) and synthesis
+(3.2 min) the most. Synthesis calls the
 flow's Makefile with `-j1`, so that `make test`'s `-j2` never runs two
 yosys sessions in one folder.
 
