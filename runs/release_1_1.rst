@@ -261,9 +261,15 @@ The three drivers were changed in place (``_054226_`` and ``_063460_``
 INVx4 swapped to SLVT, ``_061209_`` INVx1 resized to INVx2, none moved).
 Of the three nets only ``merge.p0_select[20]`` lost its wires to the
 change and took new guides from the incremental global route; the other
-two are kept nets routed again from A0's guides. Why no guide reaches
-these output pins was not found in the session, so B0 of release 1.1
-was not routed, timed or signed off, and its own checks did not run.
+two are kept nets routed again from A0's guides. In the placed
+database of the round (3_place.odb) each net has M1 to M4 guides whose
+M1 box holds the whole of the driver's output pin (``_054226_/Y`` at x
+43.078 to 43.290 um, y 139.347 to 139.563 um, inside the M1 guide from
+42.750 to 43.320 um and 139.080 to 139.650 um), so the router's "not
+covered" does not come from the pin shapes; the access points that the
+changed cells borrow from unchanged cells of their class are the next
+place to look. The cause was not found in the session, so B0 of release
+1.1 was not routed, timed or signed off, and its own checks did not run.
 
 Not done
 --------
