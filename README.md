@@ -236,6 +236,10 @@ in the GDS.
 
 ## Open work
 
+- B0 of release 1.1 is not built: the ECO's first round stops in its
+  routing step with DRT-0218 on three nets whose drivers it changed in
+  place (run record "Release 1.1", section B0). Its ECO, sign-off with the
+  release bars and own checks are still to run.
 - Area: utilization is above the outline's 52% target (55.8% on
   the final database, 56.2% on CI's placement). The revised merge of 1.0
   added 12% of cells, and the mends of 1.1 add 4.6% more to synthesis
@@ -260,7 +264,7 @@ in the GDS.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- B0's ECO took 1 h 57 min on the current build machine (4 h to 4 h 50
+- Release 1.0's B0 ECO took 1 h 57 min on the current build machine (4 h to 4 h 50
   min on the one before), most of it in two detailed routes of the whole
   block, whose first iteration visits every routing window. The router
   raises DRT-1231 where a kept wire ends or lands a via on a pin's shape
