@@ -61,9 +61,20 @@ set start {}
 foreach inst [$block getInsts] {
   dict set start [$inst getName] [list [$inst getMaster] {*}[$inst getLocation] [$inst getOrient]]
 }
+# Masters that the start places with every signal pin connected. The
+# router finds access points only on connected pins, and the tree's dummy
+# loads leave their outputs open.
 set placed_masters {}
 foreach inst [$block getInsts] {
-  dict set placed_masters [[$inst getMaster] getName] 1
+  set open 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      set open 1
+    }
+  }
+  if {!$open} {
+    dict set placed_masters [[$inst getMaster] getName] 1
+  }
 }
 foreach cell [get_lib_cells */*] {
   set master [[ord::get_db] findMaster [get_name $cell]]
@@ -276,7 +287,8 @@ foreach lib [[ord::get_db] getLibs] {
 }
 
 # The router reads the start's access points from the database, so a
-# cell may only become a master that the start already places.
+# cell may only become a master that the start already places, with
+# every signal pin connected.
 proc dont_use {name} {
   if {![dict exists $::placed_masters $name]} {
     return 1

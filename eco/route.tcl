@@ -26,7 +26,10 @@ if {!$unrouted} {
 # and stopped with DRT-1231 where it ripped up such a wire. So the router reads A0's
 # access points from the database. A cell that the change added, resized,
 # swapped or moved, or whose pins no longer match its access points (the
-# swaps of A0's last repair), takes those of an unchanged cell of its class.
+# swaps of A0's last repair), takes those of an unchanged cell of its class
+# on which every pin that it connects has access points. The router finds
+# points only for connected pins, so a class made of the tree's dummy
+# loads, whose outputs are open, serves no driver.
 proc pin_layers {master} {
   set low 1000
   set high 0
@@ -116,6 +119,10 @@ proc own_access {inst} {
   return 1
 }
 
+proc connected_pins {inst} {
+  lsort [lmap iterm [signal_iterms $inst] {[$iterm getMTerm] getName}]
+}
+
 set changed {}
 set file [open $::env(ECO_BUILD)/reports/changes.tsv]
 gets $file
@@ -136,10 +143,34 @@ foreach inst [$block getInsts] {
   }
   set key [access_class $inst]
   if {![dict exists $peers $key]} {
-    dict set peers $key $inst
-  } elseif {[[dict get $peers $key] getPinAccessIdx] != [$inst getPinAccessIdx]} {
+    dict set peers $key [dict create [connected_pins $inst] $inst]
+  } elseif {[[lindex [dict get $peers $key] 1] getPinAccessIdx] != [$inst getPinAccessIdx]} {
     error "eco: class $key holds cells of two access indices"
+  } elseif {![dict exists $peers $key [connected_pins $inst]]} {
+    dict set peers $key [connected_pins $inst] $inst
   }
+}
+
+# an unchanged cell of the class whose pins cover the cell's
+proc find_peer {inst key} {
+  global peers
+  if {![dict exists $peers $key]} {
+    return ""
+  }
+  set needed [connected_pins $inst]
+  dict for {pins peer} [dict get $peers $key] {
+    set covered 1
+    foreach pin $needed {
+      if {$pin ni $pins} {
+        set covered 0
+        break
+      }
+    }
+    if {$covered} {
+      return $peer
+    }
+  }
+  return ""
 }
 proc borrow {inst peer} {
   $inst setPinAccessIdx [$peer getPinAccessIdx]
@@ -153,16 +184,16 @@ proc borrow {inst peer} {
 
 set orphans {}
 foreach inst $borrowers {
-  set key [access_class $inst]
-  if {[dict exists $peers $key]} {
-    borrow $inst [dict get $peers $key]
+  set peer [find_peer $inst [access_class $inst]]
+  if {$peer ne ""} {
+    borrow $inst $peer
   } else {
     lappend orphans $inst
   }
 }
 puts "eco: [expr {[llength $borrowers] - [llength $orphans]}] cells take the access points of an unchanged cell of their class, [dict size $peers] classes"
 
-# A cell whose class has no unchanged member moves to the nearest free
+# A cell whose class has no such unchanged member moves to the nearest free
 # sites, in its own row or one of the two on either side, whose class has
 # one, and its nets are routed again from their guides. A cell on a clock
 # net cannot move, since the tree's wires stay.
@@ -248,7 +279,7 @@ foreach inst $orphans {
   set found ""
   foreach candidate [lsort -integer -index 0 $candidates] {
     lassign $candidate distance new_x new_y orient x1 y1 x2
-    if {[dict exists $peers [access_class $inst $new_x $new_y $orient]] && [is_free $x1 $y1 $x2 [expr {$y1 + $height}] $inst]} {
+    if {[find_peer $inst [access_class $inst $new_x $new_y $orient]] ne "" && [is_free $x1 $y1 $x2 [expr {$y1 + $height}] $inst]} {
       set found [list $new_x $new_y $orient]
       break
     }
@@ -261,7 +292,7 @@ foreach inst $orphans {
   $inst setOrient $orient
   $inst setLocation $new_x $new_y
   occupy [$inst getBBox] $inst
-  borrow $inst [dict get $peers [access_class $inst]]
+  borrow $inst [find_peer $inst [access_class $inst]]
   foreach iterm [signal_iterms $inst] {
     set wire [[$iterm getNet] getWire]
     if {$wire ne "NULL"} {
@@ -276,6 +307,15 @@ close $moves
 puts "eco: [llength $orphans] cells without an unchanged cell of their class, [expr {[llength $orphans] - [llength $stuck]}] moved, $rerouted kept wires removed"
 if {[llength $stuck]} {
   error "eco: [llength $stuck] cells have no unchanged cell of their class and cannot move to one: [join $stuck {, }]"
+}
+set bare {}
+foreach inst $borrowers {
+  if {![own_access $inst]} {
+    lappend bare [$inst getName]
+  }
+}
+if {[llength $bare]} {
+  error "eco: [llength $bare] cells have a connected pin without access points: [join $bare {, }]"
 }
 
 # Kept wires that meet a pin away from its access point
