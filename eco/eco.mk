@@ -11,6 +11,7 @@ export FF_LIB_FILES = $(call cell_libs,FF) $(ADDITIONAL_LIBS)
 
 # repair
 export ECO_SLEW_MARGIN = 10
+export ECO_SWAP_SLEW_MARGIN = 2
 export ECO_HOLD_MARGIN = 3
 export ECO_SETUP_MARGIN = 3
 export ECO_ADDED_PCT = 3

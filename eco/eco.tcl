@@ -461,7 +461,10 @@ elapsed setup
 # 1. transition
 set setup_start [setup_figures]
 set limit [sta::max_slew_check_limit]
-set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+# A round of swaps alone keeps every wire, so it times the final wires
+# and needs only a small margin.
+set slew_margin [expr {$swaps_only ? $::env(ECO_SWAP_SLEW_MARGIN) : $::env(ECO_SLEW_MARGIN)}]
+set target [expr {$limit * (1.0 - $slew_margin / 100.0)}]
 puts [format "eco: transition limit %.1f ps, repaired to %.1f ps" $limit $target]
 set resized 0
 set buffered 0
