@@ -8,14 +8,12 @@ on its own targets. B0 is a timing ECO on A0's routed database, and A0's
 RTL, constraints and flow stay as they are, so that make rebuilds A0's
 database unchanged.
 
-Every figure here comes from ECO run 2 (runs, record "ECO run 2: B0
-routed among A0's wires"): ``make eco THREADS=10`` at commit 6f8797b on
-A0's final database of sign-off run 5, with 4 threads for repair and 12
-for detailed routing, and the sign-off of its result. That is B0 of
-release 1.0. B0 of release 1.1, on the A0 laid out from the mended RTL,
-has not been built (runs, record "Release 1.1": its first round's
-routing stops with DRT-0218), and the setup swaps after the transition
-and hold repairs (steps 2 and 3 below) came in for it.
+Every figure here comes from B0 of release 1.1 (runs, record "Release
+1.1: the mended RTL, A0 laid out again and B0's ECO on it"): ``make
+signoff-b0 checks-b0 THREADS=10 RECORD=1 RELEASE=1`` on A0's final
+database of release 1.1, with 4 threads for repair and 14 for detailed
+routing, the sign-off of its result and its own checks. The ECO scripts
+are those of commit c21a3c9.
 
 What B0 keeps
 -------------
@@ -56,12 +54,12 @@ clock tree (its cells, places and sinks), the pins, their order and the
 outline. Equivalence is proved against A0's final netlist, scan chains
 included.
 
-A0 holds 58,400 standard cells, counted as every core cell that is not a
+A0 holds 61,179 standard cells, counted as every core cell that is not a
 spacer or a well tap: fill and decap cells (class CORE SPACER), taps (CORE
 WELLTAP) and the SRAMs (blocks) are left out, and the platform places no
-endcaps. This is the count to which the 3% applies, so at most 1,751 cells
+endcaps. This is the count to which the 3% applies, so at most 1,835 cells
 may be added. Sign-off's ``synth_cells`` of A0's final netlist is the same
-58,400, and the goal ``b0_added_cells_pct`` divides the cells that the
+61,179, and the goal ``b0_added_cells_pct`` divides the cells that the
 frozen check counts as added by it.
 
 Clock nets
@@ -69,8 +67,7 @@ Clock nets
 
 A clock net over 110 ps cannot be mended in B0, since the tree is frozen.
 Every clock net of A0 was measured under B0's constraints, one OpenROAD
-session per corner with the extracted parasitics (``make eco-measure-a0``,
-on sign-off run 3's database, whose figures sign-off run 5 repeats):
+session per corner with the extracted parasitics (``make eco-measure-a0``):
 
 .. list-table::
    :header-rows: 1
@@ -82,26 +79,26 @@ on sign-off run 3's database, whose figures sign-off run 5 repeats):
      - over 50 ps
      - over 110 ps
    * - SS
-     - 1,573
-     - 60.0 ps
-     - ``clknet_6_53__leaf_clk_core_regs``
-     - 3
+     - 1,583
+     - 71.1 ps
+     - ``clknet_6_63__leaf_clk_core_regs``
+     - 2
      - none
    * - TT
-     - 1,573
-     - 50.9 ps
+     - 1,583
+     - 66.6 ps
      - the same net
-     - 1
+     - 2
      - none
    * - FF
-     - 1,573
-     - 47.8 ps
+     - 1,583
+     - 67.2 ps
      - the same net
-     - none
+     - 2
      - none
 
 The worst pin is the input of the leaf buffer
-``clkbuf_leaf_431_clk_core_regs``. Both modes give the same figures, since
+``clkbuf_leaf_428_clk_core_regs``. Both modes give the same figures, since
 the tree is the same and ``test_mode`` only enters the clock gates'
 enables.
 
@@ -119,7 +116,8 @@ database before it, at SS, TT and FF in one session, and then:
    the slowest cell that is not yet SLVT takes its SLVT twin, which keeps
    its outline and pins.
 #. Transition (1_slew.odb). Every data net over 110 ps at any corner has
-   its driver resized until the net is under 99 ps, first to a faster
+   its driver resized until the net is under 99 ps (107.8 ps in a round
+   of swaps alone, which keeps every wire), first to a faster
    threshold voltage of the same size, then to larger sizes. A resize
    stands only if no net at the driver's inputs goes over the limit. Nets
    that no size mends are buffered one at a time. The setup swaps of
@@ -142,12 +140,17 @@ database before it, at SS, TT and FF in one session, and then:
    router reads A0's access points from the database, and every cell
    that the change added, resized, swapped or moved takes those of an
    unchanged cell of its class (master, orientation and offset to the
-   tracks of its pin layers and the layer above). A cell whose class
-   keeps no unchanged member moves to the nearest free sites, in its own row or up to two
-   rows away, whose class has one, and its nets are routed again too
+   tracks of its pin layers and the layer above) that connects at least
+   the same pins. The router finds access points only on connected
+   pins, and the clock tree's dummy loads leave their outputs open, so
+   such a load serves no driver. A cell whose class keeps no such member
+   moves to the nearest free sites, in its own row or up to two rows
+   away, whose class has one, and its nets are routed again too
    (reports/access_moves.tsv lists these moves). A cell on a clock net
-   never moves, and a cell with nowhere to go stops the run. For the same
-   reason a cell may only become a master that the start already places.
+   never moves, a cell with nowhere to go stops the run, and so does a
+   connected pin left without access points. For the same reason a cell
+   may only become a master that the start places with every signal pin
+   connected.
    A kept net whose wire meets a pin in another gcell than the pin's
    preferred access point is routed again too, clock nets aside. Every
    other kept wire is ripped up only where a marker is.
@@ -187,9 +190,9 @@ gcell line from its access point (run record "Sign-off run 5"). Routing
 such kept nets again from their guides removes the cause. The router
 leaves wires of this kind on every route, A0's included, so each round
 routes about 2,500 kept nets again, and the clock nets among them (19)
-keep their wires. No clock net's pin met the error in ECO run 2.
+keep their wires. No clock net's pin met the error in release 1.1's B0.
 
-Run times of ECO run 2 (``make eco`` took 17,384 s in all):
+Run times of release 1.1's B0 (1 h 55 min in all):
 
 .. list-table::
    :header-rows: 1
@@ -198,30 +201,29 @@ Run times of ECO run 2 (``make eco`` took 17,384 s in all):
      - run time
      - peak memory
    * - first round: load, setup, transition, hold, placement
-     - 816 s
-     - 6.8 GB
-   * - first round: detailed routing, seven iterations
-     - 7,948 s
-     - 30.4 GB
+     - 558 s
+     - 7.3 GB
+   * - first round: detailed routing, six iterations
+     - 2,939 s
+     - 28.5 GB
    * - first round: fill, outputs, extraction
-     - 49 s
+     - 38 s
      - 0.6 GB
    * - second round: load, setup, transition, hold, placement
-     - 551 s
-     - 6.8 GB
-   * - second round: detailed routing, seven iterations
-     - 7,861 s
-     - 30.0 GB
+     - 378 s
+     - 6.2 GB
+   * - second round: detailed routing, five iterations
+     - 2,610 s
+     - 28.0 GB
    * - third round: swaps only, nothing to route, finish, GDS
-     - about 450 s
-     - 4.8 GB
+     - 333 s
+     - 6.2 GB
 
-The first round's router took its markers from 8,709 to 1,282, 1,046,
-14, 2, 2 and 0, and the second round's from 4,221 to 777, 643, 9, 2, 2
-and 0. Each took about as long as A0's own route (18,927 to 0 in
-2 h 52 min on 10 threads in sign-off run 5), because its first iteration
-visits every routing window of the block and the rerouted kept nets put
-markers in most of them.
+The first round's router took its markers from 10,031 to 1,407, 1,078,
+13, 2 and 0, and the second round's from 4,333 to 811, 637, 2 and 0.
+Each took about as long as A0's own route (18,882 to 0 in 3,367 s on 14
+threads), because its first iteration visits every routing window of
+the block and the rerouted kept nets put markers in most of them.
 
 What changed
 ------------
@@ -232,34 +234,36 @@ What changed
    * - change
      - first round
      - second round
+     - third round
      - remark
    * - added
-     - 215
-     - 9
-     - 196 buffers of the transition repair and 28 hold buffers, 224 in
-       all, 0.38% of A0's cells
+     - 277
+     - 7
+     - none
+     - 261 buffers of the transition repair and 23 hold buffers, 284 in
+       all, 0.46% of A0's cells
    * - resized
-     - 89
-     - 3
+     - 110
+     - 5
+     - none
      - drivers of slow nets, to larger sizes
    * - swapped in threshold voltage
-     - 92
-     - 11
+     - 99
+     - 10
+     - 1
      - faster for transition and setup, slower for hold
    * - moved
-     - 31 by legalization, 15 to a free site of their access class
-     - 1 by legalization, 3 to a free site of their access class
-     - legalization moved resized cells by 0.46 um on average and
-       2.05 um at most; the access moves went at most one row
-       (reports/access_moves.tsv)
+     - 44 by legalization, 17 to a free site of their access class
+     - 3 by legalization, 2 to a free site of their access class
+     - none
+     - the access moves went at most one row (reports/access_moves.tsv)
 
-The third round found nothing to repair and changed nothing. The 28 hold
-buffers (26 of the first round, 2 of the second, BUFx2_ASAP7_75t_R)
-take 2.05 um2 of 8,524.1 um2 of cells. The first round removed the wires
-of 993 nets (480 of them only for crossing a changed cell) and the
-second those of 49, and each round's routing step also routed again the
-kept nets whose wire meets a pin across a gcell line from its access
-point (2,487 and 2,473).
+The 23 hold buffers (22 of the first round, 1 of the second) take
+1.67 um2 of 8,848.0 um2 of cells. The first round removed the wires of
+978 nets (628 of them for crossing a changed cell) and the second those
+of 41, and each round's routing step also routed again the kept nets
+whose wire meets a pin across a gcell line from its access point (2,489
+and 2,482).
 
 Timing before and after
 -----------------------
@@ -276,57 +280,53 @@ eco-compare``), A0 / B0:
      - TT
      - FF
    * - setup WNS (ps)
-     - +3.1 / +3.2
-     - +138.6 / +136.9
-     - +207.4 / +206.7
+     - +3.1 / +2.1
+     - +149.1 / +149.9
+     - +213.4 / +223.7
    * - hold WNS (ps)
-     - +11.2 / +14.4
-     - +4.6 / +6.9
-     - -4.6 / +1.9
+     - +11.4 / +11.4
+     - +4.3 / +4.7
+     - -1.2 / +2.3
    * - hold failing endpoints
      - 0 / 0
      - 0 / 0
-     - 9 / 0
+     - 2 / 0
    * - data pins over 110 ps
-     - 2,038 / 0
-     - 78 / 0
-     - 74 / 0
-   * - worst data transition over 110 ps (ps)
-     - 159.7 / none
-     - 126.0 / none
-     - 120.3 / none
+     - 2,461 / 0
+     - 166 / 0
+     - 161 / 0
+   * - worst data transition (ps)
+     - 152.9 / under 110
+     - 150.5 / under 110
+     - 158.0 / under 110
    * - worst clock transition (ps)
-     - 60.0 / 60.0
-     - 50.9 / 50.8
-     - 47.8 / 47.8
+     - 71.1 / 71.2
+     - 66.6 / 66.7
+     - 67.2 / 67.3
 
-No setup endpoint fails in either. In shift mode hold goes from +13.9,
-+6.5 and -0.4 ps to +17.9, +8.3 and +3.1 ps at SS, TT and FF, setup stays
+No setup endpoint fails in either. In shift mode hold goes from +14.6,
++6.1 and -1.2 ps to +14.3, +6.6 and +2.9 ps at SS, TT and FF, setup stays
 over 800 ps, and the transition figures are those of the functional mode.
 
-After the first round and its routing, the extraction gave +0.5 ps of
-setup at SS, +1.9 ps of hold at FF and 81 data pins over 110 ps on 15
-nets: the first round had timed the nets that it rewired from placement,
-and the rerouted kept nets changed too. The second round gave 12
-drivers a larger or faster cell, added 7 buffers and swapped one cell to SLVT for setup, and
-after its routing the third round found every data pin under 110 ps,
-setup at SS at +3.2 ps and hold at FF at +1.9 ps. The hold step's 3 ps
-margin was not reached at FF: two swaps and two hold buffers of the
-second round left the worst endpoint at +1.9 ps.
+After the first round and its routing, the extraction gave -5.5 ps of
+setup at SS on one endpoint, which two SLVT swaps of the second round
+took to +2.2 ps, +1.6 ps of hold at FF and 77 data pins over 110 ps on
+16 nets: the first round had timed the nets that it rewired
+from placement, and the rerouted kept nets changed too. The second round
+gave 11 drivers a larger or faster cell and added 6 buffers and one hold
+buffer. After its routing, 8 pins on one net were over 110 ps at SS
+(``scan_enable_branch17_net``, 112.5 ps), and the third round swapped
+its driver to SLVT (101.8 ps). Setup at SS ended at +2.1 ps and hold at
+FF at +2.3 ps, so the 3 ps margins of the setup and hold steps were not
+reached.
 
 Checks
 ------
 
-``signoff run signoff/gau_b0.toml -j 10 --record`` on B0's database and
-GDS passed every check but one item: the pending row of ECO run 1's
-transition miss, which the run asked to remove since nothing failed under
-it. With the row removed, ``signoff run signoff/gau_b0.toml --release``
-at commit 4f263d2 ended SIGNOFF PASS. The release build (runs, record
-"Release build: A0 and B0 from an empty build folder") built B0 again
-from an empty build folder by ``make signoff THREADS=10 RELEASE=1`` at
-commit e8318de, with every count of the ECO's logs and every figure of
-``make eco-compare`` equal to ECO run 2's, and its sign-off with the
-release bars ended SIGNOFF PASS.
+``signoff run signoff/gau_b0.toml --record`` on B0's database and GDS
+ended ``SIGNOFF PASS gau_b0: 29 passed``, and ``signoff run
+signoff/gau_b0.toml --release`` after it ended ``SIGNOFF PASS gau_b0: 30 passed``, every recorded
+figure repeated.
 
 .. list-table::
    :header-rows: 1
@@ -334,57 +334,63 @@ release bars ended SIGNOFF PASS.
    * - check
      - result
    * - equiv
-     - 137 of 137 outputs and 8,429 of 8,429 registers' next states,
+     - 137 of 137 outputs and 8,540 of 8,540 registers' next states,
        clocks and resets proved equal to A0's final netlist, and 1,168 of
        1,168 macro inputs
    * - frozen
-     - logic, clock tree, pins, pin order and outline unchanged; 224
-       cells added, none removed, 195 changed in size or threshold
-       voltage, 47 moved, 3,333 nets wired differently from A0
+     - logic, clock tree, pins, pin order and outline unchanged; 284
+       cells added, none removed, 223 changed in size or threshold
+       voltage, 65 moved, 3,614 nets wired differently from A0
    * - slack
-     - every mode and corner; setup +3.2 ps at SS, hold +1.9 ps at FF at
+     - every mode and corner; setup +2.1 ps at SS, hold +2.3 ps at FF at
        worst
    * - electrical
-     - no pin over 110 ps; worst 109.9 ps at SS (``_78072_/A``), 99.4 ps
-       at TT and 97.8 ps at FF
+     - no pin over 110 ps; worst 109.9 ps at SS (``_059983_/B2``), 104.8
+       ps at TT and 108.3 ps at FF
    * - routing, drc, lvs
      - no router violation, short or open; no marker of a judged rule of
-       the kit's deck on the 56 of 280 windows that it ran on (28,402
-       markers in 15 rules that stock blocks break too, A0 28,307); the
-       kit has no LVS deck, so LVS traced the GDS's metal to the cells'
-       pins
+       the kit's deck (27,580 markers in rules that stock blocks break
+       too); the kit has no LVS deck, so LVS traced the GDS's metal to
+       the cells' pins
    * - ir, power
-     - 2.05% on VDD and 1.99% on VSS, 91.6 mW at TT on the workload
+     - 2.05% on VDD and 1.99% on VSS, 92.2 mW at TT on the workload
    * - goals
-     - ``b0_added_cells_pct`` 0.38 (at most 3)
+     - ``b0_added_cells_pct`` 0.46 (at most 3)
    * - gatesim
      - 24 of 24, on A0's final netlist and on B0's
    * - bench, coverage, mutants, rtl, crossings, clocks, sdc and the rest
      - pass
 
-Sign-off's shift-mode hold figures (+14.4, +6.9 and +1.9 ps) equal its
+Sign-off's shift-mode hold figures (+11.4, +4.7 and +2.3 ps) equal its
 functional ones and are lower than those of ``make eco-compare`` above.
 The cause of the difference has not been looked into.
 
-B0's own checks passed on its final netlist and database (668 s): ``make
-scan-shift`` (16 of 16 chains, 8,425 flops), ``make reset-xcheck`` (834
-cycles, no control output unknown) and ``make eco-targets`` (utilization
-54.7%, SLVT cells 10.1%, hold buffers 1.17% of the cell area with 1,364
-buffers, skew 55.8 ps at SS and 37.4 ps at FF, insertion within 450 ps,
-all 289 pins in their order). ``make eco-targets-bad`` failed both of its
-bad inputs, as it must: the hold-buffer target against a limit of 1%
-(1.17%), and the added-cell goal on a copy of B0 with buffers past 3% of
-A0's cells (3.40%). The hand-off views of B0 (``make views``) were built,
-and its pin table equals A0's.
+B0's own checks passed on its final netlist and database: ``make
+scan-shift`` (16 of 16 chains, 8,536 flops), ``make reset-xcheck`` (834
+cycles, no control output unknown), ``make eco-targets`` (utilization
+55.9%, SLVT cells 10.2%, hold buffers 1.13% of the cell area with 1,376
+buffers, skew 62.8 ps at SS and 44.8 ps at FF, insertion within 450 ps,
+all 289 pins in their order) and ``make reset-paths`` (the reset
+assertion reaches ``feed_a_ready`` in 408.8 ps against 500 ps at SS).
+``make eco-targets-bad`` failed both of its bad inputs, as it must: the
+hold-buffer target against a limit of 1% (1.13%), and the added-cell
+goal on a copy of B0 with buffers past 3% of A0's cells (3.48%). The
+hand-off views of B0 (``make views-b0``) were built, and its pin table
+and LEF equal A0's.
 
 Not checked
 -----------
 
 - Rerouted nets run beside the clock nets, whose wires were kept.
   Nothing bounds the coupling onto the clock beyond the routing rules,
-  though the clock transitions and insertion delays measured above stayed
-  within 1 ps of A0's.
-- The hold step's 3 ps margin was not reached at FF (+1.9 ps), and the
-  worst data transition at SS is 0.1 ps under its limit.
+  though the clock transitions measured above stayed within 0.1 ps of
+  A0's.
+- The 3 ps margins of the setup and hold steps were not reached (+2.1 ps
+  at SS, +2.3 ps at FF), and the worst data transition at SS is 0.1 ps
+  under its limit.
+- B0 was not built again from an empty build folder at commit c21a3c9:
+  its first two rounds ran at commit c1c5be3, whose ECO scripts differ
+  only in the margin of the swaps-only round, which those rounds do not
+  use.
 - The SRAM timing views are typical only, so every path through an SRAM,
   the IR drop and the power are estimates.

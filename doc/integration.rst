@@ -34,11 +34,11 @@ both instances:
   and y keeps the block's tracks on the top's, where both start from the
   same offset.
 - Bring each instance's ``clk_core`` to the middle of its south edge. The
-  block builds its own tree from that pin, and at SS A0's registers are
-  reached 305.4 to 361.2 ps after it and the SRAM clock pins 355.1 to
-  369.9 ps after it (``make check-targets``). In B0 they are 305.1 to
-  360.9 ps and 354.9 to 369.7 ps (``make eco-targets`` on ECO run 2's
-  database). The Liberty views carry this latency in their arcs.
+  block builds its own tree from that pin, and at SS the registers of
+  release 1.1's A0 are reached 304.1 to 367.4 ps after it and the SRAM
+  clock pins 359.4 to 378.9 ps after it (``make check-targets``). In its
+  B0 they are 305.1 to 367.8 ps and 359.5 to 379.2 ps (``make
+  eco-targets``). The Liberty views carry this latency in their arcs.
 - Feed each instance's 13 VDD and 13 VSS straps from M8 (see Supplies).
 
 Pins
@@ -516,7 +516,7 @@ one). None is committed.
      - the pin table above
 
 The SRAMs have typical views only, so every arc of the Liberty views that
-passes through an SRAM is an estimate at SS and FF. Both sets were built
-by ``make views`` (140 s on 4 jobs) in the build folder of release 1.0,
-from the final databases of A0 and B0 that its release build signed off.
-B0's pin table is byte for byte A0's.
+passes through an SRAM is an estimate at SS and FF. For release 1.1 both
+sets were built by ``make views-a0`` and ``make views-b0`` from the
+final databases of A0 and B0 that were signed off. B0's pin table and
+LEF are byte for byte A0's.

@@ -221,13 +221,21 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 14,000
    * - :doc:`release_1_1` (release 1.1, A0)
-     - A0 of release 1.1 (mended RTL, commit a8e2214) from an empty build folder to GDS, SIGNOFF PASS with the release bars; B0's ECO on it not yet signed off
+     - A0 of release 1.1 (mended RTL, commit a8e2214) from an empty build folder to GDS, SIGNOFF PASS with the release bars
      - 3.1
      - 0
      - 3.8
      - 0
      - 0
      - 14,315
+   * - :doc:`release_1_1` (release 1.1, B0)
+     - B0: three ECO rounds on release 1.1's A0, routed among A0's wires (ECO scripts of commit c21a3c9); SIGNOFF PASS with the release bars, own checks pass
+     - 2.1
+     - 0
+     - 2.3
+     - 0
+     - 0
+     - 14,232
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3
@@ -237,7 +245,7 @@ router's violations. Area is report_design_area's, cells and macros.
      - not routed
      - 13,265
 
-ECO runs 1 and 2 are B0's ECO (eco/) on A0's database, and their rows
+ECO runs 1 and 2 and release 1.1's B0 are B0's ECO (eco/) on A0's database, and their rows
 give B0's slack under B0's constraints as sign-off timed it, cells and
 macros for area. :doc:`synth_sizes` gives the cell counts at 40, 48 and 56 channels. The
 placement picture of release 1.1's A0 after timing repair is place.png:

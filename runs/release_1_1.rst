@@ -14,8 +14,11 @@ clear arcs out unless ``sta_preset_clear_arcs_enabled`` is set.
 
 The mends (commits c9ad0fb, ab8bff0, b4569f3, 55ea0b1 and 9ceb45e) changed
 RTL, constraints' comments, the flow's common setup and its reports, so
-A0 was laid out again in one run to GDS and B0's ECO was run again,
-unchanged in method, on the new routed database.
+A0 was laid out again in one run to GDS and B0's ECO was run again, in
+the same three rounds, on the new routed database. On the new database
+the ECO stopped three times and once left a net over its limit, and the
+section B0 below gives each case and the change to the ECO's scripts
+that mended it.
 
 Mends and their runs
 --------------------
@@ -259,21 +262,135 @@ once::
 
 The three drivers were changed in place (``_054226_`` and ``_063460_``
 INVx4 swapped to SLVT, ``_061209_`` INVx1 resized to INVx2, none moved).
-Of the three nets only ``merge.p0_select[20]`` lost its wires to the
-change and took new guides from the incremental global route; the other
-two are kept nets routed again from A0's guides. In the placed
-database of the round (3_place.odb) each net has M1 to M4 guides whose
-M1 box holds the whole of the driver's output pin (``_054226_/Y`` at x
-43.078 to 43.290 um, y 139.347 to 139.563 um, inside the M1 guide from
-42.750 to 43.320 um and 139.080 to 139.650 um), so the router's "not
-covered" does not come from the pin shapes; the access points that the
-changed cells borrow from unchanged cells of their class are the next
-place to look. The cause was not found in the session, so B0 of release
-1.1 was not routed, timed or signed off, and its own checks did not run.
+In the placed database of the round each net has M1 to M4 guides whose M1
+box holds the whole of the driver's output pin, so the router's "not
+covered" does not come from the pin shapes.
+
+The router judges coverage by the access points of the pin's class
+(the guide processor's ``getAccessPoints``), not by the shapes. Each of
+the three cells had taken its access points from one of the clock tree's
+dummy loads (``clkload231``, ``clkload205`` and ``clkload115``), the only
+unchanged cells of their class. A dummy load connects only its input, and
+the router finds access points only on connected pins, so the class has
+none on Y and the drivers' outputs had none either. INVx2_ASAP7_75t_L is
+placed in A0 only as such a load. Commit c1c5be3 mends both ends:
+eco/route.tcl takes a peer whose connected pins cover the cell's, moves
+a cell that has none to a site whose class has one, and stops before
+routing if a connected pin is left without access points. eco/eco.tcl
+offers only masters that A0 places with every signal pin connected, so
+``_061209_`` became INVx8 in the next run.
+
+The run that followed (``make -k -j2 signoff-b0 checks-b0 THREADS=10
+RECORD=1 RELEASE=1``) repaired as before, moved 17 cells to a site of
+their class, and routed both rounds without a stop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - first round
+     - second round
+     - third round
+   * - load, setup, transition, hold, placement
+     - 558 s, 7.3 GB
+     - 378 s, 6.2 GB
+     - 291 s, 6.2 GB
+   * - detailed routing (14 threads)
+     - 2,939 s, 28.5 GB
+     - 2,610 s, 28.0 GB
+     - nothing to route
+   * - markers by iteration
+     - 10,031, 1,407, 1,078, 13, 2, 0
+     - 4,333, 811, 637, 2, 0
+     -
+   * - fill, outputs, extraction
+     - 38 s
+     - 46 s
+     - 30 s, GDS 10 s
+
+The third round, which swaps threshold voltages alone, found 8 pins over
+110 ps at SS on one net (``scan_enable_branch17_net``, 112.5 ps) after
+the second round's routing, and left them: the driver's SLVT twin gives
+101.8 ps, and the round refused it against the 10% target that rounds
+with routing need. A round of swaps keeps every wire and times the final
+extraction, so commit c21a3c9 gives it a margin of 2% (107.8 ps). The
+change reaches only the third round, so the first two rounds' databases
+were kept, their input checksums renewed by hand, and the third round
+ran again: one swap, no pin over 107.8 ps, setup +2.1 ps at SS and hold
++2.3 ps at FF.
+
+``make eco-compare`` on A0 and B0, functional mode, A0 / B0::
+
+                                                 SS                TT               FF
+    setup WNS (ps)                        3.1 / 2.1       149.1 / 149.9    213.4 / 223.7
+    hold WNS (ps)                        11.4 / 11.4        4.3 / 4.7       -1.2 / 2.3
+    hold failing endpoints                  0 / 0             0 / 0            2 / 0
+    data pins over the transition limit  2461 / 0           166 / 0          161 / 0
+    worst clock transition (ps)          71.1 / 71.2       66.6 / 66.7      67.2 / 67.3
+
+``signoff run signoff/gau_b0.toml --record`` then ended ``SIGNOFF PASS
+gau_b0: 29 passed``, and the run with the release bars::
+
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  electrical   13 of 13 items passed, 200 s
+    PASS  slack        39 of 39 items passed, 212 s
+    PASS  frozen       5 of 5 items passed, 258 s
+    PASS  routing      6 of 6 items passed, 578 s
+    PASS  gatesim      24 of 24 items passed, 590 s
+    PASS  drc          3 of 3 items passed, 711 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gau_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+B0's own checks passed and each bad input failed::
+
+    SCAN SHIFT PASS (16 chains, 8,536 scan flops)
+    xcheck: 834 cycles checked (RESET XCHECK PASS)
+    check_targets: PASS (utilization 55.9%, SLVT 10.2%, hold buffers 1.13% with 1,376 buffers, skew 62.8 ps at SS)
+    check_targets: FAIL hold buffers take 1.13% of the cell area, not under 1%
+    goals: fail b0_added_cells_pct: 3.48 (at most 3)
+    reset_paths: SS core_rst_n to ready outputs, 2 endpoints, worst feed_a_ready arrival 408.8 ps required 500.0 ps slack 91.2 ps
+    RESET PATHS PASS at SS, TT and FF
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0's B0
+     - release 1.1's B0
+   * - added cells, of A0's cells
+     - 224, 0.38% of 58,400
+     - 284, 0.46% of 61,179
+   * - resized or swapped, moved
+     - 195, 47
+     - 223, 65
+   * - nets wired differently from A0
+     - 3,333
+     - 3,614
+   * - setup, func, SS / TT / FF
+     - +3.2 / +136.9 / +206.7 ps
+     - +2.1 / +149.9 / +223.7 ps
+   * - hold, func, SS / TT / FF
+     - +14.4 / +6.9 / +1.9 ps
+     - +11.4 / +4.7 / +2.3 ps
+   * - worst data transition, SS / TT / FF
+     - 109.9 / 99.4 / 97.8 ps
+     - 109.9 / 104.8 / 108.3 ps
+   * - hold buffers, of cell area
+     - 1.17% (1,364)
+     - 1.13% (1,376)
+   * - IR drop, VDD / VSS; power at TT
+     - 2.05% / 1.99%; 91.6 mW
+     - 2.05% / 1.99%; 92.2 mW
+
+``make -j3 views-b0`` built B0's hand-off views in 124 s. Its pin table
+and LEF equal A0's, and each corner's Liberty view has the two
+``core_rst_n`` arcs.
 
 Not done
 --------
 
-- B0 of release 1.1: the routing stop above; its ECO, sign-off with the
-  release bars and own checks are still to run.
-- The ECO's two new swap passes have run only in this first round.
+- The hold step's 3 ps margin was not reached at FF (+2.3 ps), nor the
+  setup step's at SS (+2.1 ps); both are positive.
+- B0 was not built again from an empty build folder at the final commit.
+  Its first two rounds ran at commit c1c5be3, whose ECO scripts differ
+  from c21a3c9's only in the margin of the swaps-only round.

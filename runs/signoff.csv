@@ -15,20 +15,20 @@ gau,setup_slack_ns,0.0031
 gau,synth_cells,55623
 gau,timed_endpoints,45171
 gau,wire_length_um,568785
-gau_b0,b0_added_cells_pct,0.383562
+gau_b0,b0_added_cells_pct,0.464212
 gau_b0,bench_descriptors_per_kcycle,1000
 gau_b0,bench_in_order_latency_cycles,8
 gau_b0,bench_walk_1024_cycles,257
-gau_b0,cell_area_um2,8524.05
+gau_b0,cell_area_um2,8847.98
 gau_b0,core_area_um2,25645.9
 gau_b0,die_area_um2,27068.9
 gau_b0,excepted_endpoints,18
 gau_b0,exceptions,12
-gau_b0,hold_slack_ns,0.001913
+gau_b0,hold_slack_ns,0.002338
 gau_b0,max_delays_ns,1
 gau_b0,period_ns,1
-gau_b0,power_mw,91.6174
-gau_b0,setup_slack_ns,0.00323
-gau_b0,synth_cells,58400
-gau_b0,timed_endpoints,44616
-gau_b0,wire_length_um,544627
+gau_b0,power_mw,92.2327
+gau_b0,setup_slack_ns,0.002061
+gau_b0,synth_cells,61179
+gau_b0,timed_endpoints,45171
+gau_b0,wire_length_um,569023

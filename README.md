@@ -22,17 +22,14 @@ mended RTL in a build folder that started empty, and at commit a8e2214
 checks, every recorded figure repeated, and every own check passed and
 failed on its bad inputs. A0 of release 1.1 is signed off.
 
-B0 of release 1.1 is not built. On the new A0 the ECO's first round
-stopped twice at its own setup guard, after the transition repair and
-after the hold repair, and commits fed9029 and 2966c3b run the setup
-swaps again after each (setup +4.2 ps at SS and hold +3.0 ps at FF after
-the first round's repair). Its routing step then stopped with DRT-0218
-("Guide is not connected to design") on three nets, each driven by a cell
-that the round swapped or resized in place (`_054226_`, `_061209_`,
-`_063460_`, whose output pins no guide covers). The cause has not been
-found, so B0 of release 1.1 has no database, sign-off or own checks. The
-B0 table below is release 1.0's B0, on release 1.0's A0. Release 1.0 is
-commit e8318de.
+B0's ECO was run again, in the same three rounds, on the new A0. With
+the ECO scripts of commit c21a3c9, `signoff run signoff/gau_b0.toml
+--release` ended `SIGNOFF PASS gau_b0: 30 passed` with every recorded
+figure repeated, and B0's own checks passed and failed on their bad
+inputs. B0 of release 1.1 is signed off. Its first two rounds ran at
+commit c1c5be3 and were kept when c21a3c9 changed only the third round's
+margin, so B0 has not been built again from an empty build folder at the
+final commit. Release 1.0 is commit e8318de.
 
 ## Documents
 
@@ -95,35 +92,33 @@ flags above all) bring 48 channels to 55,623 cells.
 ### B0
 
 B0 adopts 10 ps of hold uncertainty and a 110 ps transition limit (the
-late change) as a timing ECO on A0's routed database. This table is
-release 1.0's B0, built on release 1.0's A0, since B0 of release 1.1 has
-not been signed off. Every figure in it comes from ECO run 2 (run record "ECO run 2: B0 routed among A0's
-wires"): `make eco THREADS=10` at commit 6f8797b on sign-off run 5's final
-database, `signoff run signoff/gau_b0.toml -j 10 --record` and B0's own
-checks on its result. The release build at commit e8318de repeated the
-ECO's every count and `make eco-compare`'s table digit for digit, and its
-`signoff run signoff/gau_b0.toml --release` ended SIGNOFF PASS. B0's
-change summary is doc/b0_change.rst. No script or patch of release 1.0's
-ECO is tied to its layout: eco/ and the bad-input cases in tests/cases
-act on whichever database they are given, so none is left over.
+late change) as a timing ECO on A0's routed database. Every figure in
+this table comes from B0 of release 1.1 (run record "Release 1.1", section
+B0): `make signoff-b0 checks-b0 THREADS=10 RECORD=1 RELEASE=1` on A0's
+final database above, with the ECO scripts of commit c21a3c9. B0's
+change summary is doc/b0_change.rst. No script or patch of an ECO is
+tied to one layout: eco/ and the bad-input cases in tests/cases act on
+whichever database they are given, so none is left over from release
+1.0.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup slack, func, SS / TT / FF | not negative | +3.2 / +136.9 / +206.7 ps | `signoff` slack |
-| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +14.4 / +6.9 / +1.9 ps | `signoff` slack |
-| setup and hold, shift | not negative | setup +808.1 ps at SS, hold +1.9 ps at FF | `signoff` slack |
-| max transition, data, SS / TT / FF | 110 ps | no pin over; worst 109.9 / 99.4 / 97.8 ps (A0: 2,038 / 78 / 74 pins over) | `signoff` electrical |
-| max transition, clock nets | 110 ps | 60.0 ps at SS | `make eco-compare` |
-| equivalence to A0's final netlist | proved | 137 of 137 outputs, 8,429 of 8,429 registers | `signoff` equiv |
+| setup slack, func, SS / TT / FF | not negative | +2.1 / +149.9 / +223.7 ps | `signoff` slack |
+| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +11.4 / +4.7 / +2.3 ps | `signoff` slack |
+| setup and hold, shift | not negative | setup +803.6 ps at SS, hold +2.3 ps at FF | `signoff` slack |
+| max transition, data, SS / TT / FF | 110 ps | no pin over; worst 109.9 / 104.8 / 108.3 ps (A0: 2,461 / 166 / 161 pins over) | `signoff` electrical |
+| max transition, clock nets | 110 ps | 71.2 ps at SS | `make eco-compare` |
+| equivalence to A0's final netlist | proved | 137 of 137 outputs, 8,540 of 8,540 registers | `signoff` equiv |
 | function, clock tree, pins, pin order, outline | frozen | 0 changes each | `signoff` frozen |
-| added cells | under 3% of A0's 58,400 | 224 (0.38%) | `signoff` goals |
-| hold buffers | under 10% of cell area | 1.17% (1,364 buffers, 28 of them added) | `make eco-targets` |
-| cells changed | resized, swapped or moved only | 195 resized or swapped in threshold voltage, 47 moved, none removed | `signoff` frozen |
-| routing rules, DRC, LVS | clean | clean (3,333 nets wired differently from A0) | `signoff` routing, drc, lvs |
-| IR drop, VDD / VSS; power at TT | 3%; none set | 2.05% / 1.99%; 91.6 mW | `signoff` ir, power |
+| added cells | under 3% of A0's 61,179 | 284 (0.46%) | `signoff` goals |
+| hold buffers | under 10% of cell area | 1.13% (1,376 buffers, 23 of them added) | `make eco-targets` |
+| cells changed | resized, swapped or moved only | 223 resized or swapped in threshold voltage, 65 moved, none removed | `signoff` frozen |
+| routing rules, DRC, LVS | clean | clean (3,614 nets wired differently from A0) | `signoff` routing, drc, lvs |
+| IR drop, VDD / VSS; power at TT | 3%; none set | 2.05% / 1.99%; 92.2 mW | `signoff` ir, power |
 | gate-level simulation | every test, A0's final and B0's final netlist | 24 of 24 | `signoff` gatesim |
 | scan shift, reset X-check | as A0 | 16 of 16 chains, 834 cycles clean | `make scan-shift`, `reset-xcheck` on B0's netlist |
-| utilization, SLVT share, skew at SS | as A0 | 54.7%, 10.1%, 55.8 ps | `make eco-targets` |
+| reset assertion to the ready outputs, SS | 500 ps | 408.8 ps | `make reset-paths` on B0 |
+| utilization, SLVT share, skew at SS | as A0 | 55.9%, 10.2%, 62.8 ps | `make eco-targets` |
 
 ## Tools
 
@@ -236,10 +231,10 @@ in the GDS.
 
 ## Open work
 
-- B0 of release 1.1 is not built: the ECO's first round stops in its
-  routing step with DRT-0218 on three nets whose drivers it changed in
-  place (run record "Release 1.1", section B0). Its ECO, sign-off with the
-  release bars and own checks are still to run.
+- B0 was not built again from an empty build folder at the final
+  commit. Its first two rounds ran at commit c1c5be3, whose ECO scripts
+  differ from c21a3c9's only in the margin of the swaps-only third round,
+  and were kept by renewing their input checksums.
 - Area: utilization is above the outline's 52% target (55.8% on
   the final database, 56.2% on CI's placement). The revised merge of 1.0
   added 12% of cells, and the mends of 1.1 add 4.6% more to synthesis
@@ -256,7 +251,9 @@ in the GDS.
   judged by `make reset-paths` alone, on A0 and B0.
 - Margins: A0's setup at SS passes by 3.1 ps after the last repair and
   hold at FF by 3.8 ps, and the reset assertion reaches `feed_a_ready`
-  92 ps inside its bound at SS.
+  92 ps inside its bound at SS. B0 passes setup at SS by 2.1 ps and hold
+  at FF by 2.3 ps, short of the 3 ps that the ECO's steps aim at, and its
+  worst data transition at SS is 0.1 ps under 110 ps.
 - A0's detailed routing took 56 min on 14 threads (18,882 markers after
   the first iteration). Padding kept through detailed placement, against
   the M2 end-of-line keep-out at cell pins that leads the first
@@ -264,9 +261,9 @@ in the GDS.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- Release 1.0's B0 ECO took 1 h 57 min on the current build machine (4 h to 4 h 50
-  min on the one before), most of it in two detailed routes of the whole
-  block, whose first iteration visits every routing window. The router
+- B0's ECO took 1 h 55 min on the current build machine, most of it in
+  two detailed routes of the whole block, whose first iteration visits
+  every routing window. The router
   raises DRT-1231 where a kept wire ends or lands a via on a pin's shape
   in a routing window that holds none of the access points of the pin's
   class, and the ECO routes again every kept net whose wire meets a pin
