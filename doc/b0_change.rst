@@ -388,9 +388,5 @@ Not checked
 - The 3 ps margins of the setup and hold steps were not reached (+2.1 ps
   at SS, +2.3 ps at FF), and the worst data transition at SS is 0.1 ps
   under its limit.
-- B0 was not built again from an empty build folder at commit c21a3c9:
-  its first two rounds ran at commit c1c5be3, whose ECO scripts differ
-  only in the margin of the swaps-only round, which those rounds do not
-  use.
 - The SRAM timing views are typical only, so every path through an SRAM,
   the IR drop and the power are estimates.

@@ -382,6 +382,17 @@ B0's own checks passed and each bad input failed::
      - 2.05% / 1.99%; 91.6 mW
      - 2.05% / 1.99%; 92.2 mW
 
+The ECO was then built once more from an empty ECO folder at commit
+abe5d06, whose ECO scripts are c21a3c9's (``make -k -j2 eco checks-b0
+THREADS=10``, then ``signoff run signoff/gau_b0.toml --release``). Every
+count and slack in the ``eco:`` lines of the three rounds' logs, the
+routers' marker counts and ``make eco-compare``'s table were the same, and the final netlist and
+DEF were byte for byte those of the first build. Its run took 1 h 42 min
+(rounds of 601 + 2,842 + 33 s, 317 + 2,338 + 34 s and 273 + 2 + 34 s),
+its own checks passed and failed on their bad inputs as before, and
+its run with the release bars ended ``SIGNOFF PASS gau_b0: 30 passed``
+with the record repeated (19 of 19).
+
 ``make -j3 views-b0`` built B0's hand-off views in 124 s. Its pin table
 and LEF equal A0's, and each corner's Liberty view has the two
 ``core_rst_n`` arcs.
@@ -391,6 +402,3 @@ Not done
 
 - The hold step's 3 ps margin was not reached at FF (+2.3 ps), nor the
   setup step's at SS (+2.1 ps); both are positive.
-- B0 was not built again from an empty build folder at the final commit.
-  Its first two rounds ran at commit c1c5be3, whose ECO scripts differ
-  from c21a3c9's only in the margin of the swaps-only round.

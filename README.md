@@ -26,10 +26,11 @@ B0's ECO was run again, in the same three rounds, on the new A0. With
 the ECO scripts of commit c21a3c9, `signoff run signoff/gau_b0.toml
 --release` ended `SIGNOFF PASS gau_b0: 30 passed` with every recorded
 figure repeated, and B0's own checks passed and failed on their bad
-inputs. B0 of release 1.1 is signed off. Its first two rounds ran at
-commit c1c5be3 and were kept when c21a3c9 changed only the third round's
-margin, so B0 has not been built again from an empty build folder at the
-final commit. Release 1.0 is commit e8318de.
+inputs. B0 of release 1.1 is signed off. The ECO was then built once
+more from an empty ECO folder at commit abe5d06 (the ECO scripts of
+c21a3c9): its netlist and DEF were byte for byte the same, and so was
+`make eco-compare`'s table, and its own checks and `--release` run
+passed again. Release 1.0 is commit e8318de.
 
 ## Documents
 
@@ -231,10 +232,6 @@ in the GDS.
 
 ## Open work
 
-- B0 was not built again from an empty build folder at the final
-  commit. Its first two rounds ran at commit c1c5be3, whose ECO scripts
-  differ from c21a3c9's only in the margin of the swaps-only third round,
-  and were kept by renewing their input checksums.
 - Area: utilization is above the outline's 52% target (55.8% on
   the final database, 56.2% on CI's placement). The revised merge of 1.0
   added 12% of cells, and the mends of 1.1 add 4.6% more to synthesis
