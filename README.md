@@ -158,11 +158,10 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-0291dbe (later commits change documents and the ECO, which CI does not
-run), under `env -i` with an empty HOME and `THREADS=4` beside B0's ECO,
-passed `.ci/run` in 13 min 58 s; a clone of 9ceb45e beside A0's 14-thread
-detailed route took 15 min 8 s, flow repair (5.8 min) and synthesis
-(3.2 min) the most. Synthesis calls the
+f09b98e, under `env -i` with an empty HOME and `THREADS=8` on an idle
+machine, passed `.ci/run` in 13 min 43 s (`make test` 823 s); a clone of
+9ceb45e beside A0's 14-thread detailed route took 15 min 8 s, flow
+repair (5.8 min) and synthesis (3.2 min) the most. Synthesis calls the
 flow's Makefile with `-j1`, so that `make test`'s `-j2` never runs two
 yosys sessions in one folder.
 
