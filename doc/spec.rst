@@ -217,7 +217,11 @@ In every cycle each FIFO computes the flags of both candidates for its next
 head: the current head, whose flags are therefore renewed every cycle while
 it waits, and the entry after it. Both pairs of flags are registered, and
 the retire of that cycle, registered beside them, picks one pair in the next
-cycle. Flags are computed from stored words only. The port's word arrives
+cycle. One expected-sequence lookup serves the entry after the head. The
+head's behind flag is renewed from the state write of the last edge, which
+is the only change of the channel state since the flag was taken; a head
+reloaded after a replay, or loaded from the port, is not valid in its first
+cycle and takes the lookup then. Flags are computed from stored words only. The port's word arrives
 450 ps into its cycle, too late for the lookup, so a head that is loaded
 straight from the port (its FIFO was empty) has no flags in its first
 cycle and waits there. This wait is the one cycle that the pipeline table

@@ -75,6 +75,9 @@ module gau
 
   // channel state and configuration
   logic [NUM_CHANNELS*32-1:0] expected;
+  logic wrote_valid;
+  logic [5:0] wrote_channel;
+  logic [31:0] wrote_expected;
   logic [NUM_CHANNELS-1:0] head_held;
   logic [NUM_CHANNELS-1:0] drain_stop;
   logic [NUM_CHANNELS-1:0] head_hole;
@@ -178,6 +181,9 @@ module gau
     .head_enabled(a_head_enabled),
     .head_behind(a_head_behind),
     .expected(expected),
+    .wrote_valid(wrote_valid),
+    .wrote_channel(wrote_channel),
+    .wrote_expected(wrote_expected),
     .enable(enable),
     .retire(a_retire),
     .drop(a_drop),
@@ -204,6 +210,9 @@ module gau
     .head_enabled(b_head_enabled),
     .head_behind(b_head_behind),
     .expected(expected),
+    .wrote_valid(wrote_valid),
+    .wrote_channel(wrote_channel),
+    .wrote_expected(wrote_expected),
     .enable(enable),
     .retire(b_retire),
     .drop(b_drop),
@@ -293,6 +302,9 @@ module gau
     .a_in_flight(a_in_flight),
     .b_in_flight(b_in_flight),
     .expected(expected),
+    .wrote_valid(wrote_valid),
+    .wrote_channel(wrote_channel),
+    .wrote_expected(wrote_expected),
     .head_held(head_held),
     .drain_stop(drain_stop),
     .head_hole(head_hole),

@@ -13,6 +13,9 @@ module gau_port_fifo #(
   output logic head_enabled,
   output logic head_behind,
   input  logic [NUM_CHANNELS*32-1:0] expected,
+  input  logic wrote_valid,
+  input  logic [5:0] wrote_channel,
+  input  logic [31:0] wrote_expected,
   input  logic [NUM_CHANNELS-1:0] enable,
   input  logic retire,
   input  logic drop,
@@ -55,8 +58,12 @@ module gau_port_fifo #(
   logic step_behind_q;
   logic stay_enabled;
   logic step_enabled;
-  logic [31:0] stay_expected;
-  logic [31:0] step_expected;
+  logic stay_lookup;
+  logic [37:0] lookup_key;
+  logic [31:0] lookup_expected;
+  logic lookup_behind;
+  logic renew_hit;
+  logic renew_behind;
   logic stay_behind;
   logic step_behind;
 
@@ -133,18 +140,32 @@ module gau_port_fifo #(
   always_comb begin
     stay_enabled = 1'b0;
     step_enabled = 1'b0;
-    stay_expected = 32'd0;
-    step_expected = 32'd0;
     for (int c = 0; c < NUM_CHANNELS; c++) begin
       stay_enabled |= enable[c] & stay_word[63:58] == 6'(c);
       step_enabled |= enable[c] & step_word[63:58] == 6'(c);
-      stay_expected |= expected[c*32 +: 32] & {32{stay_word[63:58] == 6'(c)}};
-      step_expected |= expected[c*32 +: 32] & {32{step_word[63:58] == 6'(c)}};
     end
   end
 
-  assign stay_behind = signed'(stay_word[57:26] - stay_expected) < 0;
-  assign step_behind = signed'(step_word[57:26] - step_expected) < 0;
+  // One expected-sequence lookup serves both candidates. A waiting head
+  // renews its behind flag from the state write of the last edge, the only
+  // change of the channel state since its flag was taken. A head reloaded
+  // after a replay, or loaded from the port, is looked up instead; it is
+  // not valid in that cycle, so it does not retire and the step candidate
+  // needs no flag.
+  assign stay_lookup = ~head_ready | head_fresh;
+  assign lookup_key = stay_lookup ? stay_word[63:26] : step_word[63:26];
+
+  always_comb begin
+    lookup_expected = 32'd0;
+    for (int c = 0; c < NUM_CHANNELS; c++)
+      lookup_expected |= expected[c*32 +: 32] & {32{lookup_key[37:32] == 6'(c)}};
+  end
+
+  assign lookup_behind = signed'(lookup_key[31:0] - lookup_expected) < 0;
+  assign renew_hit = wrote_valid & wrote_channel == head_q[63:58];
+  assign renew_behind = renew_hit ? signed'(head_q[57:26] - wrote_expected) < 0 : head_behind;
+  assign stay_behind = stay_lookup ? lookup_behind : renew_behind;
+  assign step_behind = lookup_behind;
 
   // Both candidates keep their flags and the registered retire picks one.
   // With the pick ahead of the registers, synthesis shares one lookup

@@ -28,6 +28,9 @@ module gau_seqwin
   output logic b_in_flight,
 
   output logic [NUM_CHANNELS*32-1:0] expected,
+  output logic wrote_valid,
+  output logic [5:0] wrote_channel,
+  output logic [31:0] wrote_expected,
   output logic [NUM_CHANNELS-1:0] head_held,
   output logic [NUM_CHANNELS-1:0] drain_stop,
   output logic [NUM_CHANNELS-1:0] head_hole,
@@ -587,6 +590,15 @@ module gau_seqwin
         state_hole_start[c] <= forward_hole_start;
       end
     end
+  end
+
+  // The port FIFOs renew a waiting head's behind flag from the write of
+  // the last edge, which is the only change of the expected sequences
+  // between two cycles.
+  always_ff @(posedge clk) begin
+    wrote_valid <= rst_n & forward_wrote;
+    wrote_channel <= forward_channel;
+    wrote_expected <= forward_expected;
   end
 
   // hole age bits

@@ -1,9 +1,7 @@
 # targets that the signoff command does not measure
-# The outline is a locked goal and the cells of the current RTL fill about
-# 56% of its core, so the floorplan and target checks hold utilization to
-# 50% to 57% around the 52% target. This overrides flow/config.mk's band,
-# which no flow stage reads.
-export UTILIZATION_BAND = 50 57
+# The outline is a locked goal; the floorplan and target checks hold
+# utilization of the core to 50% to 55% around the 52% target.
+export UTILIZATION_BAND = 50 55
 export SLVT_CELL_PCT = 35
 export HOLD_BUFFER_AREA_PCT = 8
 export CLOCK_SKEW_PS = 100
