@@ -33,7 +33,7 @@ ECO_SWAPS_ONLY_3 = 1
 # The router holds every wire of the block in memory, 30 GB at 12 threads.
 ECO_ROUTE_THREADS = 14
 
-ECO_SOURCES = eco/eco.tcl eco/procs.tcl flow/open.tcl flow/wire_rc.tcl constraints/gau_func_b0.sdc constraints/gau_func.sdc
+ECO_SOURCES = eco/eco.tcl eco/procs.tcl flow/open.tcl flow/wire_rc.tcl flow/port_budgets.tcl constraints/gau_func_b0.sdc constraints/gau_func.sdc
 ECO_COMMON = eco/eco.mk flow/config.mk
 
 # round, script, command

@@ -20,6 +20,7 @@ foreach corner $::env(CORNERS) {
 }
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
+source [file join [file dirname [info script]] .. flow port_budgets.tcl]
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 source [file join [file dirname [info script]] .. flow wire_rc.tcl]

@@ -106,7 +106,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(call inputs,detail_rout
 $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(call inputs,route_spef,flow/route_spef.tcl $(STAGE_COMMON))
 	$(call stage,route_spef)
 
-$(FLOW_BUILD)/5_3_repair.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(call inputs,route_repair,flow/route_repair.tcl $(SDC_FILE) $(STAGE_COMMON))
+$(FLOW_BUILD)/5_3_repair.odb: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(call inputs,route_repair,flow/route_repair.tcl flow/port_budgets.tcl $(SDC_FILE) $(STAGE_COMMON))
 	$(call stage,route_repair)
 
 # fill, netlist, parasitics

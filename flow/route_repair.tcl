@@ -13,6 +13,7 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(FLOW_BUILD)/5_2_route.spef
 }
+source [file join [file dirname [info script]] port_budgets.tcl]
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -121,6 +122,78 @@ for {set round 0} {$round < 40} {incr round} {
   foreach cell [dict values $cells] {
     replace_cell $cell [slvt_of [[sta::sta_to_db_inst $cell] getMaster]]
   }
+}
+
+# hold at FF: on each path under 2 ps the first data cell that is not yet
+# RVT goes to RVT, else the capturing register, else the driver of its
+# clock pin goes to SLVT; setup must still pass afterwards
+proc rvt_of {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_(SL|L)$} $name {_ASAP7_75t_R} slower]} {
+    return ""
+  }
+  if {[lindex [get_lib_cells -quiet */$slower] 0] eq ""} {
+    return ""
+  }
+  return $slower
+}
+
+proc hold_swap {path} {
+  set first 1
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {!$first && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+      set cell [get_cells -of_objects $pin]
+      set slower [rvt_of [[sta::sta_to_db_inst $cell] getMaster]]
+      if {$slower ne ""} {
+        return [list $cell $slower]
+      }
+    }
+    set first 0
+  }
+  set endpoint [get_property $path endpoint]
+  if {[get_property $endpoint is_port]} {
+    return {}
+  }
+  set register [get_cells -of_objects $endpoint]
+  set slower [rvt_of [[sta::sta_to_db_inst $register] getMaster]]
+  if {$slower ne ""} {
+    return [list $register $slower]
+  }
+  foreach clock_pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"] {
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set faster [slvt_of [[sta::sta_to_db_inst $cell] getMaster]]
+      if {$faster ne ""} {
+        return [list $cell $faster]
+      }
+    }
+  }
+  return {}
+}
+
+set hold_margin 2
+for {set round 0} {$round < 10} {incr round} {
+  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_margin]
+  set swaps {}
+  foreach path $paths {
+    set swap [hold_swap $path]
+    if {[llength $swap]} {
+      dict set swaps [get_full_name [lindex $swap 0]] $swap
+    }
+  }
+  puts "route_repair: hold round $round, [llength $paths] endpoints, [dict size $swaps] cells swapped"
+  if {![dict size $swaps]} {
+    break
+  }
+  foreach swap [dict values $swaps] {
+    replace_cell {*}$swap
+  }
+}
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+if {$setup < 0} {
+  error "route_repair: the hold swaps left setup at [format %.1f $setup] ps"
 }
 
 # every change must keep the layout
