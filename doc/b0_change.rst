@@ -13,7 +13,9 @@ Every figure here comes from B0 of release 1.1 (runs, record "Release
 signoff-b0 checks-b0 THREADS=10 RECORD=1 RELEASE=1`` on A0's final
 database of release 1.1, with 4 threads for repair and 14 for detailed
 routing, the sign-off of its result and its own checks. The ECO scripts
-are those of commit c21a3c9.
+are those of commit c21a3c9. B0 of release 1.2, on A0 of release 1.2,
+has not been built: the ECO stopped before its first route (README, Open
+work), so the figures below are not of the current A0.
 
 What B0 keeps
 -------------

@@ -35,10 +35,10 @@ both instances:
   same offset.
 - Bring each instance's ``clk_core`` to the middle of its south edge. The
   block builds its own tree from that pin, and at SS the registers of
-  release 1.1's A0 are reached 304.1 to 367.4 ps after it and the SRAM
-  clock pins 359.4 to 378.9 ps after it (``make check-targets``). In its
-  B0 they are 305.1 to 367.8 ps and 359.5 to 379.2 ps (``make
-  eco-targets``). The Liberty views carry this latency in their arcs.
+  release 1.2's A0 are reached 263.9 to 321.1 ps after it and the SRAM
+  clock pins 308.5 to 333.7 ps after it (``make check-targets``). B0 of
+  release 1.2 has not been built. The Liberty views carry this latency in
+  their arcs.
 - Feed each instance's 13 VDD and 13 VSS straps from M8 (see Supplies).
 
 Pins
@@ -381,10 +381,10 @@ mode each has a bound of 1.0 ns from the pin and no hold check. The
 assertion reaches the ready outputs and the synchronous resets through
 the synchronizers' clear pins, so a timer must have clear arcs enabled to
 see it (OpenSTA: ``sta_preset_clear_arcs_enabled``), and the Liberty views
-carry the arcs from ``core_rst_n`` to both ready outputs. At SS
-``core_rst_n`` reaches ``feed_a_ready`` in 408 ps, within the 500 ps that
-the bound leaves after the output delay, and the lane registers'
-synchronous resets in 743 ps.
+carry the arcs from ``core_rst_n`` to both ready outputs. On release 1.2's
+A0 at SS ``core_rst_n`` reaches ``feed_b_ready`` in 459 ps, within the 500
+ps that the bound leaves after the output delay, and the lane registers'
+synchronous resets in 800 ps (``make reset-paths``).
 
 Port budgets
 ------------
@@ -453,10 +453,11 @@ Scan
 ----
 
 The block holds 16 chains of SDFHx flops stitched by location. Chains 0 to
-14 hold the 8,424 ``clk_core`` flops, 561 or 562 each, and chain 15 holds
-the ``clk_ref`` toggle flop alone. Each flop passes its value on through
-QN, so a chain inverts once per flop: the chains of 561 flops and chain 15
-deliver the shifted pattern inverted, those of 562 as it went in.
+14 hold the 8,574 ``clk_core`` flops of release 1.2, 571 or 572 each, and
+chain 15 holds the ``clk_ref`` toggle flop alone. Each flop passes its
+value on through QN, so a chain inverts once per flop: the chains of 571
+flops and chain 15 deliver the shifted pattern inverted, those of 572 as
+it went in.
 
 .. list-table::
    :header-rows: 1
@@ -466,11 +467,11 @@ deliver the shifted pattern inverted, those of 562 as it went in.
      - clock
      - output
    * - 0, 2, 5, 7, 10, 12
-     - 561 each
+     - 571 each
      - ``clk_core``
      - inverted
    * - 1, 3, 4, 6, 8, 9, 11, 13, 14
-     - 562 each
+     - 572 each
      - ``clk_core``
      - as shifted in
    * - 15
@@ -516,7 +517,7 @@ one). None is committed.
      - the pin table above
 
 The SRAMs have typical views only, so every arc of the Liberty views that
-passes through an SRAM is an estimate at SS and FF. For release 1.1 both
-sets were built by ``make views-a0`` and ``make views-b0`` from the
-final databases of A0 and B0 that were signed off. B0's pin table and
-LEF are byte for byte A0's.
+passes through an SRAM is an estimate at SS and FF. For release 1.2
+``make views-a0`` built A0's set from the final database that was signed
+off; its pin table and LEF are byte for byte those of release 1.1's A0
+and B0. B0's set of release 1.2 has not been built.

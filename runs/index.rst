@@ -236,6 +236,30 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 14,232
+   * - :doc:`release_1_2` (release 1.2, A0, first sign-off)
+     - A0 of release 1.2 (one head-flag lookup per FIFO, commit 8fc2b4a) from an empty build folder to GDS; SIGNOFF FAIL on one hold endpoint (scan_in[11], -4.8 ps at FF)
+     - 3.5
+     - 0
+     - -4.8
+     - 0
+     - 0
+     - 13,542
+   * - :doc:`release_1_2` (release 1.2, A0)
+     - the same database after the last repair of commit c97ed56 (port hold budgets against each corner's register, hold swaps); SIGNOFF PASS with the release bars, own checks pass
+     - 3.5
+     - 0
+     - 0.5
+     - 0
+     - 0
+     - 13,542
+   * - :doc:`release_1_2` (release 1.2, B0)
+     - B0's ECO on release 1.2's A0: stopped before its first route, 12 changed cells without an unchanged cell of their class
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3
@@ -248,9 +272,9 @@ router's violations. Area is report_design_area's, cells and macros.
 ECO runs 1 and 2 and release 1.1's B0 are B0's ECO (eco/) on A0's database, and their rows
 give B0's slack under B0's constraints as sign-off timed it, cells and
 macros for area. :doc:`synth_sizes` gives the cell counts at 40, 48 and 56 channels. The
-placement picture of release 1.1's A0 after timing repair is place.png:
+placement picture of release 1.2's A0 after timing repair is place.png:
 macros in yellow, flops in blue, other cells in green, taps in grey and
-signal pins in red. The routed picture of release 1.1's A0 after its last
+signal pins in red. The routed picture of release 1.2's A0 after its last
 repair is route.png: macros in gold,
 cell rows in grey, M3 in blue and M4 in green (wires longer than 5 um
 only), signal pins in red outside the die edge.

@@ -6,31 +6,26 @@ per-channel sequence order, declares a gap when a message is lost on both
 lines, and marks every instrument of a gapped channel stale until the host
 reports a snapshot applied. It is one flat ASAP7 block at 1.0 GHz with 48
 channels and 14 SRAM macros. The statement of work plans about 48,000 placed
-cells; the current RTL synthesizes to 55,623 and places to 61,179 with the
+cells; the current RTL synthesizes to 44,677 and places to 52,257 with the
 clock tree, taps and repair buffers.
 
 ![routed database after the last repair: macros, cell rows, M3 and M4, pins](runs/route.png)
 
-Release 1.1 mends three faults of release 1.0's RTL (head holes aged
-modulo 2^16 ticks, a feed A register write judged ahead of a message
-whose feed B copy was replayed, and an assertion that failed on a legal
-jump of 2^31 - 1) and times the reset assertion through the
-synchronizers' clear pins (run record "Release 1.1: the mended RTL, A0
-laid out again and B0's ECO on it"). A0 was laid out again from the
-mended RTL in a build folder that started empty, and at commit a8e2214
-`signoff run signoff/gau.toml --release` ended SIGNOFF PASS with 29
-checks, every recorded figure repeated, and every own check passed and
-failed on its bad inputs. A0 of release 1.1 is signed off.
+The current build is release 1.2 (run record "Release 1.2: one head-flag
+lookup per FIFO, A0 laid out again and B0's ECO on it"). A0 was laid out
+from commit 8fc2b4a in a build folder that started empty, with the last
+repair of commit c97ed56, and `signoff run signoff/gau.toml --release`
+ended `SIGNOFF PASS gau: 29 passed`; every own check passed and failed on
+its bad inputs. A0 of release 1.2 is signed off, at 52.8% utilization.
 
-B0's ECO was run again, in the same three rounds, on the new A0. With
-the ECO scripts of commit c21a3c9, `signoff run signoff/gau_b0.toml
---release` ended `SIGNOFF PASS gau_b0: 30 passed` with every recorded
-figure repeated, and B0's own checks passed and failed on their bad
-inputs. B0 of release 1.1 is signed off. The ECO was then built once
-more from an empty ECO folder at commit abe5d06 (the ECO scripts of
-c21a3c9): its netlist and DEF were byte for byte the same, and so was
-`make eco-compare`'s table, and its own checks and `--release` run
-passed again. Release 1.0 is commit e8318de.
+B0 is A0 with the late change, 10 ps of hold uncertainty and a 110 ps
+transition limit, made by the timing ECO in eco/ on A0's routed database.
+B0 of release 1.2 is not built: the ECO stopped before its first route,
+because 12 cells that it and A0's last repair turned to other threshold
+voltages have no unchanged cell of their class to take access points
+from (Open work). The last B0 signed off is release 1.1's, on A0 of
+commit a8e2214 with the ECO scripts of commit c21a3c9; its utilization of
+55.9% is outside the checks' band. Release 1.0 is commit e8318de.
 
 ## Documents
 
@@ -45,11 +40,13 @@ passed again. Release 1.0 is commit e8318de.
 
 ## Targets and results
 
-Every figure in this table comes from the build of release 1.1 (run
-record "Release 1.1: the mended RTL, A0 laid out again and B0's ECO on
-it"): `make flow-gds THREADS=10` and `make signoff THREADS=10 RECORD=1`
-in a build folder that started empty, at commit a8e2214, and
-`signoff run signoff/gau.toml --release` on the result.
+Every figure in this table comes from A0 of release 1.2 (run record
+"Release 1.2: one head-flag lookup per FIFO, A0 laid out again and B0's
+ECO on it"): `make flow-gds THREADS=8` in a build folder that started
+empty at commit 8fc2b4a, the last repair and finish again at commit
+c97ed56, and `make signoff THREADS=10 RECORD=1 RELEASE=1`, whose
+`signoff run signoff/gau.toml --release` ended `SIGNOFF PASS gau: 29
+passed`.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -59,44 +56,46 @@ in a build folder that started empty, at commit a8e2214, and
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 (29 of 30 by the bench alone) | `signoff` mutants |
 | RTL coverage | 90% of lines and branches | 100% of lines, 100% of branches | `signoff` coverage |
 | gate-level simulation | every test, synthesized and final netlist | 24 of 24 | `signoff` gatesim |
-| placed cells | about 48,000 | 55,623 synthesized, 61,179 placed (fill and macros aside) | `signoff` size, placement |
-| setup slack, func, SS / TT / FF | not negative | +3.1 / +149.1 / +213.4 ps | `signoff` slack |
-| hold slack, func, SS / TT / FF | not negative | +16.4 / +9.3 / +3.8 ps | `signoff` slack |
-| setup and hold, shift | not negative | setup +803.6 ps at SS, hold +3.8 ps at FF | `signoff` slack |
-| max transition, data | 160 ps | no pin over; worst 152.9 ps at SS | `signoff` electrical |
-| max transition, clock pins, TT | 60 ps | 35.9 ps | `signoff` clocks |
+| placed cells | about 48,000 | 44,677 synthesized, 52,257 placed (fill and macros aside) | `signoff` size, placement |
+| setup slack, func, SS / TT / FF | not negative | +3.5 / +146.4 / +216.7 ps | `signoff` slack |
+| hold slack, func, SS / TT / FF | not negative | +9.8 / +6.8 / +0.5 ps | `signoff` slack |
+| setup and hold, shift | not negative | setup +784.4 ps at SS, hold +0.5 ps at FF | `signoff` slack |
+| max transition, data | 160 ps | no pin over; worst 157.0 ps at SS | `signoff` electrical |
+| max transition, clock pins, TT | 60 ps | 33.4 ps | `signoff` clocks |
 | IR drop, static, VDD / VSS | at most 3% | 2.05% / 1.99% | `signoff` ir |
-| power at TT on the workload | none set | 92.2 mW | `signoff` power |
+| power at TT on the workload | none set | 92.0 mW | `signoff` power |
 | routing rules, DRC, LVS | clean | clean | `signoff` routing, drc, lvs |
-| reset assertion to the ready outputs, SS / TT / FF | 500 ps (1.0 ns bound less the 500 ps output delay) | 408.0 / 298.5 / 235.2 ps | `make reset-paths` |
-| reset assertion to the lane registers' resets, SS | 1.0 ns less setup | 743.3 ps (`egr_desc`), 680.0 ps (`egr_inv`) | `make reset-paths` |
-| utilization of the core (cells, taps, macros) | 52% (check's band 50% to 57%) | 55.8% | `make check-targets` |
-| SLVT share of cells | at most 35% | 10.1% | `make check-targets` |
-| hold buffers | under 8% of cell area | 1.12% (1,353 buffers) | `make check-targets` |
-| clock skew, registers, SS / FF | at most 100 ps | 63.3 / 45.7 ps | `make check-targets` |
-| clock insertion delay, SS | at most 450 ps | 367.4 ps registers, 378.9 ps SRAMs | `make check-targets` |
+| reset assertion to the ready outputs, SS / TT / FF | 500 ps (1.0 ns bound less the 500 ps output delay) | 459.2 / 331.0 / 257.9 ps | `make reset-paths` |
+| reset assertion to the lane registers' resets, SS | 1.0 ns less setup | 753.9 ps (`egr_desc`), 799.5 ps (`egr_inv`) | `make reset-paths` |
+| utilization of the core (cells, taps, macros) | 52% (check's band 50% to 55%) | 52.8% | `make check-targets` |
+| SLVT share of cells | at most 35% | 9.4% | `make check-targets` |
+| hold buffers | under 8% of cell area | 1.06% (1,171 buffers) | `make check-targets` |
+| clock skew, registers, SS / FF | at most 100 ps | 57.2 / 37.4 ps | `make check-targets` |
+| clock insertion delay, SS | at most 450 ps | 321.1 ps registers, 333.7 ps SRAMs | `make check-targets` |
 | pin sides and order | as in the floorplan | all 289 pins | `make check-targets` |
-| scan shift, 16 chains | every chain | 16 of 16, 8,536 flops | `make scan-shift` |
+| scan shift, 16 chains | every chain | 16 of 16, 8,575 flops | `make scan-shift` |
 | control outputs known after reset | every cycle | 834 cycles, none unknown | `make reset-xcheck` |
 
 The die is fixed at 139.05 x 194.67 um (27,069 um2, a locked goal). The
-final database holds 8,813.9 um2 of standard cells and 5,384.4 um2 of
-macros in a core of 25,645.9 um2, and 568,785 um of wire.
+final database holds 8,041.3 um2 of standard cells and 5,384.4 um2 of
+macros in a core of 25,645.9 um2, and 504,389 um of wire.
 
 `NUM_CHANNELS` is 48. The RTL before the merge revision synthesized to
 42,756 cells at 40 channels, 47,398 at 48 and 53,287 at 56 (run record
 "Synthesis at 40, 48 and 56 channels"), so 48 channels was the size nearest
-the planned 48,000. The revised merge looks up the channel state for two
-head candidates in each FIFO, and the mends of release 1.1 (the hole-age
-flags above all) bring 48 channels to 55,623 cells.
+the planned 48,000. The revised merge, which judges each FIFO head by
+flags taken a cycle earlier, and the hole-age flags and feed A stop of
+release 1.1 bring 48 channels to 44,677 cells.
 
 ### B0
 
 B0 adopts 10 ps of hold uncertainty and a 110 ps transition limit (the
-late change) as a timing ECO on A0's routed database. Every figure in
-this table comes from B0 of release 1.1 (run record "Release 1.1", section
-B0): `make signoff-b0 checks-b0 THREADS=10 RECORD=1 RELEASE=1` on A0's
-final database above, with the ECO scripts of commit c21a3c9. B0's
+late change) as a timing ECO on A0's routed database. B0 of release 1.2
+has not been built, so every figure in this table is of B0 of release 1.1
+(run record "Release 1.1", section B0): `make signoff-b0 checks-b0
+THREADS=10 RECORD=1 RELEASE=1` on release 1.1's A0 (commit a8e2214, 55.8%
+utilization), with the ECO scripts of commit c21a3c9. They are not
+figures of the A0 above. B0's
 change summary is doc/b0_change.rst. No script or patch of an ECO is
 tied to one layout: eco/ and the bad-input cases in tests/cases act on
 whichever database they are given, so none is left over from release
@@ -131,17 +130,14 @@ pictures need KLayout's Python module.
 
 ## RTL freeze
 
-The RTL was frozen at commit 9ce3d7a. It has changed twice since. The
-first change was for the setup miss of sign-off run 1: the I1 merge judges each FIFO head by enable
-and behind flags computed a cycle earlier, which takes the channel lookup
-and the sequence compare out of the head reload loop (commits 70bd963 and
-a4d88fb). The specification was changed first, reviewed again from the
-requirements and the specification alone (review cases R18 to R23), and the
-bench was extended from the review's cases. The revision costs one cycle of
-in-order latency (8 of the 9 allowed). The second change is release
-1.1's mends (commit c9ad0fb): the hole-age flags, the stop of feed A's
-configuration packets behind a lost feed B copy, and the merge's flag
-assertion, each with a directed run that failed on release 1.0's RTL.
+The RTL was frozen at commit 9ce3d7a; the run records in runs/ give each
+change after it with the runs that it led to. The I1 merge judges each FIFO head by enable and behind flags taken a
+cycle earlier, which costs one cycle of in-order latency (8 of the 9
+allowed). Each FIFO looks up one expected sequence a cycle, for the entry
+after its head or for a head just loaded, and a waiting head renews its
+behind flag from the last state write. A head hole carries two age flags, past 2^15 and past 2^16
+ticks, so an old hole stays expired. Feed A's configuration packets wait
+while a feed B copy that a dropped feed A head relied on is replayed.
 Coverage is measured in CI.
 
 ## Test command
@@ -158,10 +154,8 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-f09b98e, under `env -i` with an empty HOME and `THREADS=8` on an idle
-machine, passed `.ci/run` in 13 min 43 s (`make test` 823 s); a clone of
-9ceb45e beside A0's 14-thread detailed route took 15 min 8 s, flow
-repair (5.8 min) and synthesis (3.2 min) the most. Synthesis calls the
+8fc2b4a, under `env -i` with an empty HOME and `THREADS=6` beside A0's
+flow, passed `.ci/run` in 8 min 34 s (`make test` 514 s). Synthesis calls the
 flow's Makefile with `-j1`, so that `make test`'s `-j2` never runs two
 yosys sessions in one folder.
 
@@ -171,8 +165,7 @@ directed runs of the same bench run beside it (`make directed`):
 past 2^16 + 2^15 ticks on every channel, about 648,000 cycles),
 `filter_write` (a feed A register write behind a descriptor whose feed B
 copy is replayed) and `far_jump` (late copies behind an out-of-window
-jump of 2^31 - 1). Each failed on release 1.0's RTL and passes on the
-current one. Both sign-off configurations list them as an extra bench,
+jump of 2^31 - 1). Both sign-off configurations list them as an extra bench,
 which counts for coverage and mutants but not at a release.
 
 CI's global placement is not timing-driven (`PLACE_TIMING_DRIVEN=0`), so
@@ -198,8 +191,8 @@ each sign-off runs once more with the release bars (the command takes
 `--record` and `--release` only in separate runs). `make release` runs
 the release bars alone, on the builds of `make signoff`.
 
-On the current build machine A0's flow takes about 1 h 40 min, 56 min of
-it in detailed routing on 14 threads, each sign-off of A0 about 20 min,
+On the current build machine A0's flow takes about 1 h 25 min, 55 min of
+it in detailed routing on 14 threads, each sign-off of A0 about 12 min,
 and B0's ECO about 2 h (two detailed routes of the whole block).
 
 | target | checks | bad input |
@@ -222,35 +215,49 @@ section Views).
 
 The last repair (flow/route_repair.tcl) only swaps threshold voltage on
 the routed database: drivers of pins over their transition limit, and the
-slowest cells of paths that miss setup at SS, go to SLVT. A swap keeps the
+slowest cells of paths that miss setup at SS, go to SLVT. On each path
+under 2 ps of hold at FF the first data cell that is not RVT goes to RVT,
+else the capturing register, else the driver of its clock pin goes to
+SLVT, and the stage stops if setup is then negative. A swap keeps the
 cell's outline and pins, so no wire is routed again, and the stage stops if
-a cell was added or changed its outline. The routed database is extracted
+a cell was added or changed its outline. The port budgets of the
+constraints are taken against the register nearest the mean clock arrival
+at every corner loaded, while the signoff command times each corner
+alone, so its reference can differ from the flow's (at FF by 5 ps on the
+first layout of release 1.2). The last repair and the ECO therefore add
+the hold budgets against each corner's own register
+(flow/port_budgets.tcl) and time hold against both. The routed database is extracted
 in a stage of its own (flow/route_spef.tcl) because extraction rewrites
 the wires in memory and a database written after it loses short wire ends
 in the GDS.
 
 ## Open work
 
-- Area: utilization is above the outline's 52% target (55.8% on
-  the final database, 56.2% on CI's placement). The revised merge of 1.0
-  added 12% of cells, and the mends of 1.1 add 4.6% more to synthesis
-  (55,637 cells against 53,214), most of it ABC's restructuring around
-  the 96 hole-age flags rather than the flags. The outline is a locked
-  goal, so the floorplan and target checks take a band of 50% to 57%
-  (scripts/targets.mk), up from 55%; flow/config.mk still names the old
-  band, which no stage reads, so that A0's stage inputs are those of the
-  build. Renewing a waiting head's behind flag from the last state write,
-  instead of a second lookup, saved about 2,800 cells in a trial and has
-  not been combined with the port-word wait.
+- B0 of release 1.2: the ECO's first round stopped before routing
+  (eco/route.tcl: "12 cells have no unchanged cell of their class and
+  cannot move to one"). A0's last repair turned
+  `registers.channel[27].channel_timeout[4]` to SDFHx1 RVT and its clock
+  driver to BUFx12 SLVT for hold, so RVT SDFHx1 became a master that A0
+  places and the ECO offered it to ten more registers in its hold step;
+  neither class has an unchanged cell in A0 to lend access points, and a
+  clock buffer or a register in a chain is not moved. The LEF pins and
+  obstructions of an ASAP7 cell are the same in its three threshold
+  voltages, so a peer of the same geometry in another threshold voltage
+  would serve; the ECO does not yet take one.
+- Area: utilization is 52.8% on A0's final database and 52.0% on CI's
+  placement, against the outline's 52% target; the floorplan and target
+  checks hold a band of 50% to 55%.
 - The signoff command times no path through a clear or preset pin, so
   the reset assertion to the ready outputs and the synchronous resets is
   judged by `make reset-paths` alone, on A0 and B0.
-- Margins: A0's setup at SS passes by 3.1 ps after the last repair and
-  hold at FF by 3.8 ps, and the reset assertion reaches `feed_a_ready`
-  92 ps inside its bound at SS. B0 passes setup at SS by 2.1 ps and hold
-  at FF by 2.3 ps, short of the 3 ps that the ECO's steps aim at, and its
-  worst data transition at SS is 0.1 ps under 110 ps.
-- A0's detailed routing took 56 min on 14 threads (18,882 markers after
+- Margins: A0's setup at SS passes by 3.5 ps after the last repair and
+  hold at FF by 0.5 ps (`scan_in[11]` to the first register of chain 11,
+  after three threshold-voltage swaps that are all the last repair can
+  make on that path), and the reset assertion reaches `feed_b_ready` 41 ps
+  inside its bound at SS. Hold is repaired with buffers only before
+  routing, on global-route parasitics, which put that path 12 ps above
+  its routed figure.
+- A0's detailed routing took 55 min on 14 threads (16,268 markers after
   the first iteration). Padding kept through detailed placement, against
   the M2 end-of-line keep-out at cell pins that leads the first
   iteration, has not been tried.
