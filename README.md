@@ -244,6 +244,10 @@ in the GDS.
   obstructions of an ASAP7 cell are the same in its three threshold
   voltages, so a peer of the same geometry in another threshold voltage
   would serve; the ECO does not yet take one.
+- The comment above the flag registers in rtl/gau_port_fifo.sv still
+  says that synthesis shares one lookup between the head candidates; the
+  RTL now has one lookup of its own. It is left until the RTL next
+  changes, so that A0 rebuilds from the stage inputs that were signed off.
 - Area: utilization is 52.8% on A0's final database and 52.0% on CI's
   placement, against the outline's 52% target; the floorplan and target
   checks hold a band of 50% to 55%.
