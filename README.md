@@ -243,7 +243,12 @@ in the GDS.
   clock buffer or a register in a chain is not moved. The LEF pins and
   obstructions of an ASAP7 cell are the same in its three threshold
   voltages, so a peer of the same geometry in another threshold voltage
-  would serve; the ECO does not yet take one.
+  would serve; the ECO does not yet take one. A master that A0 never
+  placed before routing has no access points of its own, and the Tcl
+  bindings give an access point's vias and access types only as
+  unwrapped pointers, so copying a peer's points onto it was not done.
+  Hold buffers placed before routing on a path such as `scan_in[11]`'s
+  would avoid the new masters in A0.
 - The comment above the flag registers in rtl/gau_port_fifo.sv still
   says that synthesis shares one lookup between the head candidates; the
   RTL now has one lookup of its own. It is left until the RTL next
