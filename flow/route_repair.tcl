@@ -103,26 +103,39 @@ proc slowest_cell {path} {
   return $slowest
 }
 
-# 3 ps above zero, for the difference to sign-off's extraction
-set margin 3
-for {set round 0} {$round < 40} {incr round} {
-  set paths [find_timing_paths -path_delay max -scenes slow -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $margin]
-  set cells {}
-  foreach path $paths {
-    set cell [slowest_cell $path]
-    if {$cell ne ""} {
-      dict set cells [get_full_name $cell] $cell
+# rounds of swaps: in each, every path under the margin offers one swap,
+# {cell master}, then the paths are timed again
+proc swap_rounds {kind delay scene margin rounds choose} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin]
+    set swaps {}
+    foreach path $paths {
+      set swap [$choose $path]
+      if {[llength $swap]} {
+        dict set swaps [get_full_name [lindex $swap 0]] $swap
+      }
+    }
+    puts "route_repair: $kind round $round, [llength $paths] endpoints, [dict size $swaps] cells swapped"
+    if {![dict size $swaps]} {
+      break
+    }
+    foreach swap [dict values $swaps] {
+      replace_cell {*}$swap
     }
   }
-  puts "route_repair: setup round $round, [llength $paths] endpoints, [dict size $cells] cells to SLVT"
-  if {![dict size $cells]} {
-    break
-  }
-  foreach cell [dict values $cells] {
-    replace_cell $cell [slvt_of [[sta::sta_to_db_inst $cell] getMaster]]
-  }
 }
+
+proc setup_swap {path} {
+  set cell [slowest_cell $path]
+  if {$cell eq ""} {
+    return {}
+  }
+  list $cell [slvt_of [[sta::sta_to_db_inst $cell] getMaster]]
+}
+
+# 3 ps above zero, for the difference to sign-off's extraction
+swap_rounds setup max slow 3 40 setup_swap
 
 # hold at FF: on each path under 2 ps the first data cell that is not yet
 # RVT goes to RVT, else the capturing register, else the driver of its
@@ -172,25 +185,7 @@ proc hold_swap {path} {
   return {}
 }
 
-set hold_margin 2
-for {set round 0} {$round < 10} {incr round} {
-  set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max $hold_margin]
-  set swaps {}
-  foreach path $paths {
-    set swap [hold_swap $path]
-    if {[llength $swap]} {
-      dict set swaps [get_full_name [lindex $swap 0]] $swap
-    }
-  }
-  puts "route_repair: hold round $round, [llength $paths] endpoints, [dict size $swaps] cells swapped"
-  if {![dict size $swaps]} {
-    break
-  }
-  foreach swap [dict values $swaps] {
-    replace_cell {*}$swap
-  }
-}
+swap_rounds hold min fast 2 10 hold_swap
 set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
 if {$setup < 0} {
   error "route_repair: the hold swaps left setup at [format %.1f $setup] ps"

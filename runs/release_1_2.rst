@@ -259,6 +259,12 @@ byte for byte those of release 1.1's A0.
      - 2.05% / 1.99%; 92.2 mW
      - 2.05% / 1.99%; 92.0 mW
 
+The setup and hold rounds of the last repair were then made one
+procedure (commit after 7860b4c), and the last repair, finish and GDS ran
+again: the repaired database, the final DEF and the final netlist came out
+byte for byte the same (the GDS, which carries its write date, was not
+compared).
+
 The worst setup path at SS is new: ``fifo_b.head_index[1]`` to
 ``fifo_b.stay_behind_q``, the renewal of the waiting head's flag, at
 +3.5 ps after the last repair.
