@@ -260,7 +260,7 @@ byte for byte those of release 1.1's A0.
      - 2.05% / 1.99%; 92.0 mW
 
 The setup and hold rounds of the last repair were then made one
-procedure (commit after 7860b4c), and the last repair, finish and GDS ran
+procedure (commit e85cff8), and the last repair, finish and GDS ran
 again: the repaired database, the final DEF and the final netlist came out
 byte for byte the same (the GDS, which carries its write date, was not
 compared).
