@@ -14,7 +14,8 @@ clock tree, taps and repair buffers.
 The current build is release 1.2 (run record "Release 1.2: one head-flag
 lookup per FIFO, A0 laid out again and B0's ECO on it"). A0 was laid out
 from commit 8fc2b4a in a build folder that started empty, with the last
-repair of commit c97ed56, and `signoff run signoff/gau.toml --release`
+repair of commit c97ed56 (which commit e85cff8's repeats byte for byte on
+the database), and `signoff run signoff/gau.toml --release`
 ended `SIGNOFF PASS gau: 29 passed`; every own check passed and failed on
 its bad inputs. A0 of release 1.2 is signed off, at 52.8% utilization.
 
