@@ -168,8 +168,6 @@ module gau_port_fifo #(
   assign step_behind = lookup_behind;
 
   // Both candidates keep their flags and the registered retire picks one.
-  // With the pick ahead of the registers, synthesis shares one lookup
-  // between the candidates and puts the retire back in front of it.
   always_ff @(posedge clk) begin
     head_q <= retire ? head_step : head_stay;
     retired_q <= retire;

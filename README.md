@@ -252,10 +252,6 @@ in the GDS.
   unwrapped pointers, so copying a peer's points onto it was not done.
   Hold buffers placed before routing on a path such as `scan_in[11]`'s
   would avoid the new masters in A0.
-- The comment above the flag registers in rtl/gau_port_fifo.sv still
-  says that synthesis shares one lookup between the head candidates; the
-  RTL now has one lookup of its own. It is left until the RTL next
-  changes, so that A0 rebuilds from the stage inputs that were signed off.
 - Area: utilization is 52.8% on A0's final database and 52.0% on CI's
   placement, against the outline's 52% target; the floorplan and target
   checks hold a band of 50% to 55%.
