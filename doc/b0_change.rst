@@ -149,10 +149,14 @@ database before it, at SS, TT and FF in one session, and then:
    moves to the nearest free sites, in its own row or up to two rows
    away, whose class has one, and its nets are routed again too
    (reports/access_moves.tsv lists these moves). A cell on a clock net
-   never moves, a cell with nowhere to go stops the run, and so does a
-   connected pin left without access points. For the same reason a cell
-   may only become a master that the start places with every signal pin
-   connected.
+   never moves. A cell that can neither borrow nor move is routed as its
+   twin in another threshold voltage, whose outline, pins and routing
+   obstructions are the same, where the cell keeps access points of that
+   twin or the twin has such a peer in the cell's class, and it takes its
+   own master again after routing. A cell left without any of these stops
+   the run, and so does a connected pin left without access points. For
+   the same reason a cell may only become a master that the start places
+   with every signal pin connected.
    A kept net whose wire meets a pin in another gcell than the pin's
    preferred access point is routed again too, clock nets aside. Every
    other kept wire is ripped up only where a marker is.

@@ -56,7 +56,7 @@ define eco_round
 $(ECO_BUILD)/$(1)/3_place.odb: $(ECO_START_$(1)).odb $(ECO_START_$(1)).spef $(call inputs,eco_$(1),$(ECO_SOURCES) $(ECO_COMMON))
 	$$(call eco_stage,$(1),eco,$(ECO_OPENROAD))
 
-$(ECO_BUILD)/$(1)/4_route.odb: $(ECO_BUILD)/$(1)/3_place.odb $(call inputs,eco_route_$(1),eco/route.tcl $(ECO_COMMON))
+$(ECO_BUILD)/$(1)/4_route.odb: $(ECO_BUILD)/$(1)/3_place.odb $(call inputs,eco_route_$(1),eco/route.tcl eco/procs.tcl $(ECO_COMMON))
 	$$(call eco_stage,$(1),route,nice openroad -exit -no_init -threads $(ECO_ROUTE_THREADS))
 
 $(ECO_BUILD)/$(1)/5_final.odb: $(ECO_BUILD)/$(1)/4_route.odb $(call inputs,eco_finish_$(1),eco/finish.tcl $(ECO_COMMON))

@@ -233,18 +233,6 @@ proc added_cells {} {
   return $count
 }
 
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  lsort $shapes
-}
-
 # cells that are new, moved or have other pins than at the start
 proc changed_cells {} {
   global block start

@@ -60,3 +60,16 @@ proc net_of {name} {
   }
   get_nets -quiet -of_objects [sta::find_pin $name]
 }
+
+# a master's pin shapes, by pin, layer and box
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  lsort $shapes
+}

@@ -1,3 +1,4 @@
+source [file join [file dirname [info script]] procs.tcl]
 read_db $::env(ECO_BUILD)/3_place.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -240,6 +241,49 @@ if {[llength $orphans]} {
   }
 }
 
+# A cell that can neither borrow nor move is routed as its twin in
+# another threshold voltage, whose outline, pins and routing obstructions
+# are the same, if the twin keeps access points on the cell or has a peer
+# in the cell's class. It takes its own master again after routing.
+proc outline {master} {
+  set shapes [list [$master getWidth] [$master getHeight] [pin_shapes $master]]
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {[$layer getType] in {ROUTING CUT}} {
+      lappend shapes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+set twins {}
+proc route_as_twin {inst} {
+  global twins
+  set master [$inst getMaster]
+  if {![regexp {^(.+_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]} {
+    return 0
+  }
+  foreach other {L R SL} {
+    set twin [[ord::get_db] findMaster $stem$other]
+    if {$other eq $flavour || $twin eq "NULL" || [outline $twin] ne [outline $master]} {
+      continue
+    }
+    if {![$inst swapMaster $twin]} {
+      error "eco: [$inst getName] cannot take [$twin getName]"
+    }
+    if {![own_access $inst]} {
+      set peer [find_peer $inst [access_class $inst]]
+      if {$peer eq ""} {
+        $inst swapMaster $master
+        continue
+      }
+      borrow $inst $peer
+    }
+    dict set twins [$inst getName] [$master getName]
+    return 1
+  }
+  return 0
+}
+
 set moves [open $::env(ECO_BUILD)/reports/access_moves.tsv w]
 puts $moves "instance\tmaster\tfrom x\tfrom y\tto x\tto y"
 set stuck {}
@@ -285,6 +329,9 @@ foreach inst $orphans {
     }
   }
   if {$found eq ""} {
+    if {[route_as_twin $inst]} {
+      continue
+    }
     lappend stuck "$name ([access_class $inst])"
     continue
   }
@@ -304,9 +351,9 @@ foreach inst $orphans {
     [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]]
 }
 close $moves
-puts "eco: [llength $orphans] cells without an unchanged cell of their class, [expr {[llength $orphans] - [llength $stuck]}] moved, $rerouted kept wires removed"
+puts "eco: [llength $orphans] cells without an unchanged cell of their class, [expr {[llength $orphans] - [llength $stuck] - [dict size $twins]}] moved, $rerouted kept wires removed, [dict size $twins] routed as their twins: [join [dict keys $twins] {, }]"
 if {[llength $stuck]} {
-  error "eco: [llength $stuck] cells have no unchanged cell of their class and cannot move to one: [join $stuck {, }]"
+  error "eco: [llength $stuck] cells have no unchanged cell of their class, cannot move to one and have no twin to route as: [join $stuck {, }]"
 }
 set bare {}
 foreach inst $borrowers {
@@ -417,6 +464,13 @@ puts "eco: $straddling kept nets meet a pin in another gcell than its access poi
 detailed_route -no_pin_access -output_drc $::env(ECO_BUILD)/reports/route_drc.rpt -drc_report_iter_step 10 \
   -save_guide_updates -verbose 1
 check_antennas
+
+dict for {name master} $twins {
+  set inst [$block findInst $name]
+  if {![$inst swapMaster [[ord::get_db] findMaster $master]]} {
+    error "eco: $name cannot take $master again"
+  }
+}
 
 set open 0
 foreach net [$block getNets] {
