@@ -8,14 +8,14 @@ on its own targets. B0 is a timing ECO on A0's routed database, and A0's
 RTL, constraints and flow stay as they are, so that make rebuilds A0's
 database unchanged.
 
-Every figure here comes from B0 of release 1.1 (runs, record "Release
-1.1: the mended RTL, A0 laid out again and B0's ECO on it"): ``make
-signoff-b0 checks-b0 THREADS=10 RECORD=1 RELEASE=1`` on A0's final
-database of release 1.1, with 4 threads for repair and 14 for detailed
-routing, the sign-off of its result and its own checks. The ECO scripts
-are those of commit c21a3c9. B0 of release 1.2, on A0 of release 1.2,
-has not been built: the ECO stopped before its first route (README, Open
-work), so the figures below are not of the current A0.
+Every figure here comes from B0 of release 1.2 (runs, record "Release
+1.2: one head-flag lookup per FIFO, A0 laid out again and B0's ECO on
+it", section "One build of A0 and B0"): ``make signoff THREADS=10
+RECORD=1 RELEASE=1`` with the ECO scripts of commit 20bb8f8, on A0's
+final database from the same build folder, with 4 threads for repair and
+14 for detailed routing, the sign-off of its result and its own checks.
+B0 misses the 110 ps transition limit on six pins of one net, so it is
+not signed off (section Checks).
 
 What B0 keeps
 -------------
@@ -56,12 +56,12 @@ clock tree (its cells, places and sinks), the pins, their order and the
 outline. Equivalence is proved against A0's final netlist, scan chains
 included.
 
-A0 holds 61,179 standard cells, counted as every core cell that is not a
+A0 holds 52,257 standard cells, counted as every core cell that is not a
 spacer or a well tap: fill and decap cells (class CORE SPACER), taps (CORE
 WELLTAP) and the SRAMs (blocks) are left out, and the platform places no
-endcaps. This is the count to which the 3% applies, so at most 1,835 cells
+endcaps. This is the count to which the 3% applies, so at most 1,567 cells
 may be added. Sign-off's ``synth_cells`` of A0's final netlist is the same
-61,179, and the goal ``b0_added_cells_pct`` divides the cells that the
+52,257, and the goal ``b0_added_cells_pct`` divides the cells that the
 frozen check counts as added by it.
 
 Clock nets
@@ -81,26 +81,26 @@ session per corner with the extracted parasitics (``make eco-measure-a0``):
      - over 50 ps
      - over 110 ps
    * - SS
-     - 1,583
-     - 71.1 ps
-     - ``clknet_6_63__leaf_clk_core_regs``
-     - 2
+     - 1,540
+     - 62.4 ps
+     - ``clk_core_pin17275``
+     - 5
      - none
    * - TT
-     - 1,583
-     - 66.6 ps
+     - 1,540
+     - 58.0 ps
      - the same net
-     - 2
+     - 1
      - none
    * - FF
-     - 1,583
-     - 67.2 ps
+     - 1,540
+     - 56.4 ps
      - the same net
-     - 2
+     - 1
      - none
 
-The worst pin is the input of the leaf buffer
-``clkbuf_leaf_428_clk_core_regs``. Both modes give the same figures, since
+The worst pin is the input of the tree's first buffer for the registers,
+``clkbuf_regs_0_clk_core``. Both modes give the same figures, since
 the tree is the same and ``test_mode`` only enters the clock gates'
 enables.
 
@@ -195,10 +195,10 @@ shape. At the pin above, the kept M2 wire meets the pin's shape across a
 gcell line from its access point (run record "Sign-off run 5"). Routing
 such kept nets again from their guides removes the cause. The router
 leaves wires of this kind on every route, A0's included, so each round
-routes about 2,500 kept nets again, and the clock nets among them (19)
-keep their wires. No clock net's pin met the error in release 1.1's B0.
+routes about 2,500 kept nets again, and the clock nets among them (21)
+keep their wires. No clock net's pin met the error in B0.
 
-Run times of release 1.1's B0 (1 h 55 min in all):
+Run times (2 h 1 min in all):
 
 .. list-table::
    :header-rows: 1
@@ -207,28 +207,27 @@ Run times of release 1.1's B0 (1 h 55 min in all):
      - run time
      - peak memory
    * - first round: load, setup, transition, hold, placement
-     - 558 s
-     - 7.3 GB
-   * - first round: detailed routing, six iterations
-     - 2,939 s
-     - 28.5 GB
+     - 442 s
+     - 6.5 GB
+   * - first round: detailed routing, five iterations
+     - 2,838 s
+     - 26.4 GB
    * - first round: fill, outputs, extraction
-     - 38 s
-     - 0.6 GB
+     - 31 s
+     - 0.5 GB
    * - second round: load, setup, transition, hold, placement
-     - 378 s
-     - 6.2 GB
+     - 471 s
+     - 8.2 GB
    * - second round: detailed routing, five iterations
-     - 2,610 s
-     - 28.0 GB
+     - 2,872 s
+     - 25.9 GB
    * - third round: swaps only, nothing to route, finish, GDS
-     - 333 s
-     - 6.2 GB
+     - 550 s
+     - 8.2 GB
 
-The first round's router took its markers from 10,031 to 1,407, 1,078,
-13, 2 and 0, and the second round's from 4,333 to 811, 637, 2 and 0.
-Each took about as long as A0's own route (18,882 to 0 in 3,367 s on 14
-threads), because its first iteration visits every routing window of
+The first round's router took its markers from 7,205 to 1,134, 964, 7
+and 0, and the second round's from 4,607 to 860, 692, 8 and 0. Each took
+about as long as A0's own route (16,268 to 0 in 2,976 s on 14 threads), because its first iteration visits every routing window of
 the block and the rerouted kept nets put markers in most of them.
 
 What changed
@@ -243,33 +242,39 @@ What changed
      - third round
      - remark
    * - added
-     - 277
-     - 7
-     - none
-     - 261 buffers of the transition repair and 23 hold buffers, 284 in
-       all, 0.46% of A0's cells
-   * - resized
-     - 110
+     - 79
      - 5
+     - none
+     - 69 buffers of the transition repair and 15 hold buffers, 84 in
+       all, 0.16% of A0's cells
+   * - resized
+     - 81
+     - 1
      - none
      - drivers of slow nets, to larger sizes
    * - swapped in threshold voltage
-     - 99
-     - 10
-     - 1
+     - 142
+     - 12
+     - 11
      - faster for transition and setup, slower for hold
    * - moved
-     - 44 by legalization, 17 to a free site of their access class
-     - 3 by legalization, 2 to a free site of their access class
+     - 36 by legalization, 12 to a free site of their access class
+     - 2 to a free site of their access class
      - none
      - the access moves went at most one row (reports/access_moves.tsv)
+   * - routed as a twin
+     - 12
+     - 12
+     - none
+     - 11 registers that the hold step turned to RVT and a clock driver
+       that A0's last repair turned to SLVT, routed as LVT
 
-The 23 hold buffers (22 of the first round, 1 of the second) take
-1.67 um2 of 8,848.0 um2 of cells. The first round removed the wires of
-978 nets (628 of them for crossing a changed cell) and the second those
-of 41, and each round's routing step also routed again the kept nets
-whose wire meets a pin across a gcell line from its access point (2,489
-and 2,482).
+The 15 hold buffers (12 of the first round, 3 of the second) take
+1.09 um2 of 8,054.4 um2 of cells. The first round removed the wires of
+471 nets (250 of them for crossing a changed cell) and the second those
+of 15, and each round's routing step also routed again the kept nets
+whose wire meets a pin across a gcell line from its access point (2,514
+and 2,493).
 
 Timing before and after
 -----------------------
@@ -286,53 +291,56 @@ eco-compare``), A0 / B0:
      - TT
      - FF
    * - setup WNS (ps)
-     - +3.1 / +2.1
-     - +149.1 / +149.9
-     - +213.4 / +223.7
+     - +3.5 / +9.8
+     - +146.4 / +150.3
+     - +216.7 / +220.2
    * - hold WNS (ps)
-     - +11.4 / +11.4
-     - +4.3 / +4.7
-     - -1.2 / +2.3
+     - +4.8 / +14.9
+     - +1.8 / +7.0
+     - -4.5 / +2.8
    * - hold failing endpoints
      - 0 / 0
      - 0 / 0
-     - 2 / 0
+     - 13 / 0
    * - data pins over 110 ps
-     - 2,461 / 0
-     - 166 / 0
-     - 161 / 0
+     - 1,455 / 6
+     - 71 / 5
+     - 45 / 6
    * - worst data transition (ps)
-     - 152.9 / under 110
-     - 150.5 / under 110
-     - 158.0 / under 110
+     - 157.0 / 129.5
+     - 130.3 / 128.7
+     - 130.4 / 133.0
    * - worst clock transition (ps)
-     - 71.1 / 71.2
-     - 66.6 / 66.7
-     - 67.2 / 67.3
+     - 62.4 / 63.1
+     - 58.0 / 58.6
+     - 56.4 / 57.1
 
-No setup endpoint fails in either. In shift mode hold goes from +14.6,
-+6.1 and -1.2 ps to +14.3, +6.6 and +2.9 ps at SS, TT and FF, setup stays
-over 800 ps, and the transition figures are those of the functional mode.
+No setup endpoint fails in either. In shift mode hold goes from +7.0,
++3.5 and -1.8 ps to +16.0, +8.6 and +3.2 ps at SS, TT and FF, setup stays
+over 780 ps, and the transition figures are those of the functional mode.
 
-After the first round and its routing, the extraction gave -5.5 ps of
-setup at SS on one endpoint, which two SLVT swaps of the second round
-took to +2.2 ps, +1.6 ps of hold at FF and 77 data pins over 110 ps on
-16 nets: the first round had timed the nets that it rewired
-from placement, and the rerouted kept nets changed too. The second round
-gave 11 drivers a larger or faster cell and added 6 buffers and one hold
-buffer. After its routing, 8 pins on one net were over 110 ps at SS
-(``scan_enable_branch17_net``, 112.5 ps), and the third round swapped
-its driver to SLVT (101.8 ps). Setup at SS ended at +2.1 ps and hold at
-FF at +2.3 ps, so the 3 ps margins of the setup and hold steps were not
-reached.
+After the first round and its routing, the extraction gave +5.5 ps of
+setup at SS, +2.1 ps of hold at FF and 19 data pins over 110 ps: the
+first round had timed the nets that it rewired from placement, and the
+rerouted kept nets changed too. The second round gave 3 drivers a larger
+or faster cell, added 2 buffers and 3 hold buffers, and swapped 12
+cells. One net was left: ``net18772``, which the first round made when it
+buffered a slow net, with a BUFx16f (``wire18789``) driving 13 OAI22 and
+OA22 inputs. Routed, it has 84 um of wire on M2 to M5 and 138 vias, and
+its far pins reach 129.5 ps at SS while the driver's own output switches
+in 25.6 ps. No size of the driver mends it, and the repair's buffering
+found the violation on it and added no buffer, in each of the step's
+four passes. The third round swaps threshold voltages alone, so it could
+not split the net either. Setup at SS ended at +9.8 ps and hold at FF at
++2.8 ps, short of the hold step's 3 ps margin.
 
 Checks
 ------
 
 ``signoff run signoff/gau_b0.toml --record`` on B0's database and GDS
-ended ``SIGNOFF PASS gau_b0: 29 passed``, and ``signoff run
-signoff/gau_b0.toml --release`` after it ended ``SIGNOFF PASS gau_b0: 30 passed``, every recorded
-figure repeated.
+ended ``SIGNOFF FAIL gau_b0 (not signed off): 28 passed; failed:
+electrical``, so the run with the release bars did not start. The miss
+stands in signoff/pending with its figures.
 
 .. list-table::
    :header-rows: 1
@@ -340,47 +348,48 @@ figure repeated.
    * - check
      - result
    * - equiv
-     - 137 of 137 outputs and 8,540 of 8,540 registers' next states,
+     - 137 of 137 outputs and 8,579 of 8,579 registers' next states,
        clocks and resets proved equal to A0's final netlist, and 1,168 of
        1,168 macro inputs
    * - frozen
-     - logic, clock tree, pins, pin order and outline unchanged; 284
-       cells added, none removed, 223 changed in size or threshold
-       voltage, 65 moved, 3,614 nets wired differently from A0
+     - logic, clock tree, pins, pin order and outline unchanged; 84
+       cells added, none removed, 247 changed in size or threshold
+       voltage, 49 moved, 2,830 nets wired differently from A0
    * - slack
-     - every mode and corner; setup +2.1 ps at SS, hold +2.3 ps at FF at
+     - every mode and corner; setup +9.8 ps at SS, hold +2.8 ps at FF at
        worst
    * - electrical
-     - no pin over 110 ps; worst 109.9 ps at SS (``_059983_/B2``), 104.8
-       ps at TT and 108.3 ps at FF
+     - fails: 6 pins of ``net18772`` over 110 ps at SS and FF and 5 at
+       TT, worst 129.5 ps at SS (``_43975_/B1``), 128.7 ps at TT and
+       133.0 ps at FF, in both modes; no pin over its capacitance limit
    * - routing, drc, lvs
      - no router violation, short or open; no marker of a judged rule of
-       the kit's deck (27,580 markers in rules that stock blocks break
+       the kit's deck (29,220 markers in rules that stock blocks break
        too); the kit has no LVS deck, so LVS traced the GDS's metal to
        the cells' pins
    * - ir, power
-     - 2.05% on VDD and 1.99% on VSS, 92.2 mW at TT on the workload
+     - 2.05% on VDD and 1.99% on VSS, 92.0 mW at TT on the workload
    * - goals
-     - ``b0_added_cells_pct`` 0.46 (at most 3)
+     - ``b0_added_cells_pct`` 0.16 (at most 3)
    * - gatesim
      - 24 of 24, on A0's final netlist and on B0's
    * - bench, coverage, mutants, rtl, crossings, clocks, sdc and the rest
      - pass
 
-Sign-off's shift-mode hold figures (+11.4, +4.7 and +2.3 ps) equal its
+Sign-off's shift-mode hold figures (+14.9, +7.0 and +2.8 ps) equal its
 functional ones and are lower than those of ``make eco-compare`` above.
 The cause of the difference has not been looked into.
 
 B0's own checks passed on its final netlist and database: ``make
-scan-shift`` (16 of 16 chains, 8,536 flops), ``make reset-xcheck`` (834
+scan-shift`` (16 of 16 chains, 8,575 flops), ``make reset-xcheck`` (834
 cycles, no control output unknown), ``make eco-targets`` (utilization
-55.9%, SLVT cells 10.2%, hold buffers 1.13% of the cell area with 1,376
-buffers, skew 62.8 ps at SS and 44.8 ps at FF, insertion within 450 ps,
+52.9%, SLVT cells 9.4%, hold buffers 1.07% of the cell area with 1,186
+buffers, skew 57.2 ps at SS and 37.6 ps at FF, insertion within 450 ps,
 all 289 pins in their order) and ``make reset-paths`` (the reset
-assertion reaches ``feed_a_ready`` in 408.8 ps against 500 ps at SS).
+assertion reaches ``feed_b_ready`` in 459.3 ps against 500 ps at SS).
 ``make eco-targets-bad`` failed both of its bad inputs, as it must: the
-hold-buffer target against a limit of 1% (1.13%), and the added-cell
-goal on a copy of B0 with buffers past 3% of A0's cells (3.48%). The
+hold-buffer target against a limit of 1% (1.07%), and the added-cell
+goal on a copy of B0 with buffers past 3% of A0's cells (3.17%). The
 hand-off views of B0 (``make views-b0``) were built, and its pin table
 and LEF equal A0's.
 
@@ -391,8 +400,7 @@ Not checked
   Nothing bounds the coupling onto the clock beyond the routing rules,
   though the clock transitions measured above stayed within 0.1 ps of
   A0's.
-- The 3 ps margins of the setup and hold steps were not reached (+2.1 ps
-  at SS, +2.3 ps at FF), and the worst data transition at SS is 0.1 ps
-  under its limit.
+- Six pins of one net are over the 110 ps transition limit (above).
+- The 3 ps margin of the hold step was not reached (+2.8 ps at FF).
 - The SRAM timing views are typical only, so every path through an SRAM,
   the IR drop and the power are estimates.

@@ -36,9 +36,9 @@ both instances:
 - Bring each instance's ``clk_core`` to the middle of its south edge. The
   block builds its own tree from that pin, and at SS the registers of
   release 1.2's A0 are reached 263.9 to 321.1 ps after it and the SRAM
-  clock pins 308.5 to 333.7 ps after it (``make check-targets``). B0 of
-  release 1.2 has not been built. The Liberty views carry this latency in
-  their arcs.
+  clock pins 308.5 to 333.7 ps after it (``make check-targets``), and
+  those of B0 264.2 to 321.4 ps and 308.8 to 334.0 ps (``make
+  eco-targets``). The Liberty views carry this latency in their arcs.
 - Feed each instance's 13 VDD and 13 VSS straps from M8 (see Supplies).
 
 Pins
@@ -518,6 +518,7 @@ one). None is committed.
 
 The SRAMs have typical views only, so every arc of the Liberty views that
 passes through an SRAM is an estimate at SS and FF. For release 1.2
-``make views-a0`` built A0's set from the final database that was signed
-off; its pin table and LEF are byte for byte those of release 1.1's A0
-and B0. B0's set of release 1.2 has not been built.
+``make views-a0`` and ``make views-b0`` built both sets from the final
+databases of one build. B0's pin table and LEF are byte for byte A0's,
+and A0's are those of release 1.1. B0's database is not signed off (it
+misses the transition limit on six pins), so neither is its set.

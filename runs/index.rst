@@ -260,6 +260,22 @@ router's violations. Area is report_design_area's, cells and macros.
      - not reached
      - not reached
      - not reached
+   * - :doc:`release_1_2` (release 1.2, one build, A0)
+     - A0 from an empty build folder at commit d79e260, every database byte for byte the first build's; SIGNOFF PASS with the release bars, own checks pass
+     - 3.5
+     - 0
+     - 0.5
+     - 0
+     - 0
+     - 13,542
+   * - :doc:`release_1_2` (release 1.2, one build, B0)
+     - B0: three ECO rounds on that A0 (ECO scripts of commit 20bb8f8); SIGNOFF FAIL on electrical, 6 pins of one net over 110 ps (129.5 ps at SS)
+     - 9.8
+     - 0
+     - 2.8
+     - 0
+     - 0
+     - 13,439
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3
@@ -269,7 +285,7 @@ router's violations. Area is report_design_area's, cells and macros.
      - not routed
      - 13,265
 
-ECO runs 1 and 2 and release 1.1's B0 are B0's ECO (eco/) on A0's database, and their rows
+ECO runs 1 and 2 and the B0 rows of releases 1.1 and 1.2 are B0's ECO (eco/) on A0's database, and their rows
 give B0's slack under B0's constraints as sign-off timed it, cells and
 macros for area. :doc:`synth_sizes` gives the cell counts at 40, 48 and 56 channels. The
 placement picture of release 1.2's A0 after timing repair is place.png:

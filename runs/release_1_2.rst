@@ -269,8 +269,8 @@ The worst setup path at SS is new: ``fifo_b.head_index[1]`` to
 ``fifo_b.stay_behind_q``, the renewal of the waiting head's flag, at
 +3.5 ps after the last repair.
 
-B0
---
+B0, first attempt
+-----------------
 
 ``make signoff`` built B0's first ECO round on this A0 in the same run.
 Its repair step finished (79 cells added, 0.15% of 52,257, 81 resized,
@@ -285,17 +285,148 @@ Eleven of the twelve are registers that the ECO's hold step turned to
 SDFHx1 RVT, a master that it offers because A0 now places one (the
 register that A0's last repair swapped); the twelfth is the clock driver
 that A0's last repair turned to BUFx12 SLVT. Neither master has an
-unchanged cell in A0 to lend its access points. The LEF pins and
-obstructions of SDFHx1 and BUFx12 are the same in the L, R and SL
-libraries (compared by checksum), so an unchanged cell of the same
-geometry in another threshold voltage could serve as the peer; the ECO
-does not take one yet. B0 of release 1.2 has no database, sign-off or own
-checks.
+unchanged cell in A0 to lend its access points.
+
+One build of A0 and B0
+----------------------
+
+Two commits came before the build. Commit d79e260 removes a sentence of
+the port FIFO's comment on its flag registers that still spoke of a
+lookup shared between the head candidates; it changes no logic. Commit
+20bb8f8 gives the ECO's routing step a way past the stop above. A cell
+that can neither borrow access points nor move is routed as its twin in
+another threshold voltage whose outline, pins and routing obstructions
+are the same, and it takes its own master again after routing. The
+obstructions of SDFHx1 and BUFx12 differ between the L, R and SL
+libraries only in their implant layers, and all twelve cells still held
+the access points that they had as LVT cells in A0's route. The step, run by
+hand up to the router on the stopped round's placement, took all twelve
+as their LVT twins with their own access points.
+
+A clone of commit d79e260 ran ``make flow-gds THREADS=8`` in a build
+folder that started empty (4,392 s, detailed routing 2,976 s on 14
+threads). Synthesis differed from the first build only in the source-line
+attributes of the FIFO's flag registers, and every stage database, the
+routed and repaired databases, the final DEF and the final netlist came
+out byte for byte those of the first build (the SPEF differs in its date
+line). The router took its markers through the same 16,268, 2,269,
+1,627, 19 and 0.
+
+The clone was then moved to commit 20bb8f8, and ``make signoff
+THREADS=10 RECORD=1 RELEASE=1`` in the same folder kept every A0 stage by
+content, built B0's ECO and ran both sign-offs and every own check. A
+clean clone of commit 20bb8f8 passed ``.ci/run`` under ``env -i`` with
+an empty HOME and ``THREADS=6``, beside A0's flow, in 8 min 32 s (``make
+test`` 512 s).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - run time
+     - peak memory
+   * - first round: load, setup, transition, hold, placement
+     - 442 s
+     - 6.5 GB
+   * - first round: detailed routing
+     - 2,838 s
+     - 26.4 GB
+   * - second round: load, setup, transition, hold, placement
+     - 471 s
+     - 8.2 GB
+   * - second round: detailed routing
+     - 2,872 s
+     - 25.9 GB
+   * - third round: swaps only, finish, GDS
+     - 550 s
+     - 8.2 GB
+
+The first round's routing step routed the twelve cells as their twins::
+
+    eco: 295 cells take the access points of an unchanged cell of their class, 611 classes
+    eco: 24 cells without an unchanged cell of their class, 12 moved, 36 kept wires removed, 12 routed as their twins: ...
+    eco: 2514 kept nets meet a pin in another gcell than its access point and are routed again, 21 clock nets that do keep their wires
+
+and the router took its markers from 7,205 to 1,134, 964, 7 and 0; the
+second round's went from 4,607 to 860, 692, 8 and 0. A0's sign-off with
+``--record`` renewed no figure of runs/signoff.csv, and with
+``--release`` it ended ``SIGNOFF PASS gau: 29 passed``, record 18 of 18.
+Every own check on A0 passed and failed on its bad inputs, with the
+figures of the first build. B0's sign-off ended::
+
+    FAIL  electrical   7 of 13 items passed, 154 s
+            fail slew/func/SS: 6 pins over; worst _43975_/B1 0.1295 ns (at most 0.11), _43705_/B1 0.1287 ns (at most 0.11)
+            fail slew/func/FF: 6 pins over; worst _43975_/B1 0.133 ns (at most 0.11), _43705_/B1 0.1321 ns (at most 0.11)
+    SIGNOFF FAIL gau_b0 (not signed off): 28 passed; failed: electrical; not applicable: antenna, rebuilt, levels, faults, record
+
+Its ``--record`` run still wrote B0's figures to runs/signoff.csv, and the
+release run did not start. Every other check of B0 passed: setup +9.8 /
++150.3 / +220.2 ps and hold +14.9 / +7.0 / +2.8 ps (SS / TT / FF),
+equivalence with 137 outputs and 8,579 registers, frozen items
+unchanged, 84 cells added (0.16% of A0's 52,257), routing, DRC, LVS, IR
+drop and gate-level simulation. B0's own checks passed: scan shift 16 of
+16 chains (8,575 flops), reset X-check 834 cycles, eco-targets
+(utilization 52.9%, hold buffers 1.07% of the cell area) and
+reset-paths (``feed_b_ready`` at 459.3 ps against 500 ps at SS), and
+``eco-targets-bad`` failed both of its bad inputs. ``make views-a0`` and
+``make views-b0`` in the same folder gave pin tables and LEFs byte for
+byte equal to each other and to those of the first build's A0.
+
+The six pins are loads of one net, ``net18772``, which the first round
+made when it buffered a slow net: a BUFx16f (``wire18789``) drives 13
+OAI22 and OA22 inputs over about 25 by 18 um. The first round judged the
+new net from placement. Routed, it has 84 um of wire on M2 to M5 and 138
+vias, and the extraction puts its far pins at 111 to 129.5 ps at SS
+while the driver's own output switches in 25.6 ps. The second round found
+the net, no size of its driver mended it, and ``rsz::repair_net_cmd`` on
+it found one slew violation and added no buffer, in each of the step's
+four passes. The third round swaps only, so nothing could split the net.
+Why the repair added no buffer was not looked into; a session of the
+repair on B0's database with the net's parasitics estimated crashed in
+the estimator (``computeAverageCutResistance``), with and without the
+incremental global route set up, and was not pursued. The miss stands in
+signoff/pending with its figures, and with that row ``signoff run
+signoff/gau_b0.toml`` on the same database ended ``SIGNOFF OPEN gau_b0
+(not signed off): 29 passed; open: electrical``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - B0 figure
+     - release 1.1
+     - release 1.2
+   * - cells added (share of A0's)
+     - 284 (0.46%)
+     - 84 (0.16%)
+   * - setup, func, SS / TT / FF
+     - +2.1 / +149.9 / +223.7 ps
+     - +9.8 / +150.3 / +220.2 ps
+   * - hold, func, SS / TT / FF
+     - +11.4 / +4.7 / +2.3 ps
+     - +14.9 / +7.0 / +2.8 ps
+   * - data pins over 110 ps, SS / TT / FF
+     - none
+     - 6 / 5 / 6, worst 129.5 / 128.7 / 133.0 ps
+   * - utilization
+     - 55.9%
+     - 52.9%
+   * - hold buffers
+     - 1.13% (1,376)
+     - 1.07% (1,186)
+   * - IR drop, VDD / VSS; power at TT
+     - 2.05% / 1.99%; 92.2 mW
+     - 2.05% / 1.99%; 92.0 mW
+   * - sign-off
+     - SIGNOFF PASS, release bars
+     - SIGNOFF FAIL on electrical
 
 Not done
 --------
 
-- B0 of release 1.2 (above).
+- B0 of release 1.2 misses the 110 ps transition limit on six pins of
+  one net (above), so B0 is not signed off and was not judged with the
+  release bars. The ECO needs a way to split a net that its repair leaves
+  over the limit after routing.
 - A0's hold at FF passes by 0.5 ps. The hold repair before routing works
   on global-route parasitics, which put the failing path 12.4 ps above its
   routed figure, and before commit c97ed56 against the flow's reference

@@ -12,21 +12,23 @@ clock tree, taps and repair buffers.
 ![routed database after the last repair: macros, cell rows, M3 and M4, pins](runs/route.png)
 
 The current build is release 1.2 (run record "Release 1.2: one head-flag
-lookup per FIFO, A0 laid out again and B0's ECO on it"). A0 was laid out
-from commit 8fc2b4a in a build folder that started empty, with the last
-repair of commit c97ed56 (which commit e85cff8's repeats byte for byte on
-the database), and `signoff run signoff/gau.toml --release`
-ended `SIGNOFF PASS gau: 29 passed`; every own check passed and failed on
-its bad inputs. A0 of release 1.2 is signed off, at 52.8% utilization.
+lookup per FIFO, A0 laid out again and B0's ECO on it", section "One
+build of A0 and B0"). A0 and B0 come from one build folder that started
+empty: `make flow-gds THREADS=8` at commit d79e260, then `make signoff
+THREADS=10 RECORD=1 RELEASE=1` at commit 20bb8f8. A0 is signed off at
+52.8% utilization: `signoff run signoff/gau.toml --release` ended
+`SIGNOFF PASS gau: 29 passed`, and every own check passed and failed on
+its bad inputs.
 
 B0 is A0 with the late change, 10 ps of hold uncertainty and a 110 ps
 transition limit, made by the timing ECO in eco/ on A0's routed database.
-B0 of release 1.2 is not built: the ECO stopped before its first route,
-because 12 cells that it and A0's last repair turned to other threshold
-voltages have no unchanged cell of their class to take access points
-from (Open work). The last B0 signed off is release 1.1's, on A0 of
-commit a8e2214 with the ECO scripts of commit c21a3c9; its utilization of
-55.9% is outside the checks' band. Release 1.0 is commit e8318de.
+B0 of release 1.2 is not signed off. Its sign-off ended `SIGNOFF FAIL
+gau_b0: 28 passed; failed: electrical`, because six input pins of one net
+that the ECO added are over 110 ps (129.5 ps at SS); every other check
+and every own check of B0 passed. The miss stands in signoff/pending,
+with which `signoff run signoff/gau_b0.toml` on the same database ends
+`SIGNOFF OPEN gau_b0 (not signed off): 29 passed; open: electrical`
+(Open work). Release 1.0 is commit e8318de.
 
 ## Documents
 
@@ -43,11 +45,11 @@ commit a8e2214 with the ECO scripts of commit c21a3c9; its utilization of
 
 Every figure in this table comes from A0 of release 1.2 (run record
 "Release 1.2: one head-flag lookup per FIFO, A0 laid out again and B0's
-ECO on it"): `make flow-gds THREADS=8` in a build folder that started
-empty at commit 8fc2b4a, the last repair and finish again at commit
-c97ed56, and `make signoff THREADS=10 RECORD=1 RELEASE=1`, whose
-`signoff run signoff/gau.toml --release` ended `SIGNOFF PASS gau: 29
-passed`.
+ECO on it", section "One build of A0 and B0"): `make flow-gds THREADS=8`
+in a build folder that started empty at commit d79e260, and `make
+signoff THREADS=10 RECORD=1 RELEASE=1` at commit 20bb8f8 in the same
+folder, whose `signoff run signoff/gau.toml --release` ended `SIGNOFF
+PASS gau: 29 passed`.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -91,35 +93,34 @@ release 1.1 bring 48 channels to 44,677 cells.
 ### B0
 
 B0 adopts 10 ps of hold uncertainty and a 110 ps transition limit (the
-late change) as a timing ECO on A0's routed database. B0 of release 1.2
-has not been built, so every figure in this table is of B0 of release 1.1
-(run record "Release 1.1", section B0): `make signoff-b0 checks-b0
-THREADS=10 RECORD=1 RELEASE=1` on release 1.1's A0 (commit a8e2214, 55.8%
-utilization), with the ECO scripts of commit c21a3c9. They are not
-figures of the A0 above. B0's
-change summary is doc/b0_change.rst. No script or patch of an ECO is
-tied to one layout: eco/ and the bad-input cases in tests/cases act on
-whichever database they are given, so none is left over from release
-1.0.
+late change) as a timing ECO on A0's routed database. Every figure in
+this table comes from B0 of the same build (`make signoff THREADS=10
+RECORD=1 RELEASE=1` at commit 20bb8f8), whose `signoff run
+signoff/gau_b0.toml --record` ended `SIGNOFF FAIL gau_b0 (not signed
+off): 28 passed; failed: electrical`; the run with the release bars did
+not start. B0's change summary is doc/b0_change.rst. No script or patch
+of an ECO is tied to one layout: eco/ and the bad-input cases in
+tests/cases act on whichever database they are given, so none is left
+over from an earlier release.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup slack, func, SS / TT / FF | not negative | +2.1 / +149.9 / +223.7 ps | `signoff` slack |
-| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +11.4 / +4.7 / +2.3 ps | `signoff` slack |
-| setup and hold, shift | not negative | setup +803.6 ps at SS, hold +2.3 ps at FF | `signoff` slack |
-| max transition, data, SS / TT / FF | 110 ps | no pin over; worst 109.9 / 104.8 / 108.3 ps (A0: 2,461 / 166 / 161 pins over) | `signoff` electrical |
-| max transition, clock nets | 110 ps | 71.2 ps at SS | `make eco-compare` |
-| equivalence to A0's final netlist | proved | 137 of 137 outputs, 8,540 of 8,540 registers | `signoff` equiv |
+| setup slack, func, SS / TT / FF | not negative | +9.8 / +150.3 / +220.2 ps | `signoff` slack |
+| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +14.9 / +7.0 / +2.8 ps | `signoff` slack |
+| setup and hold, shift | not negative | setup +784.4 ps at SS, hold +2.8 ps at FF | `signoff` slack |
+| max transition, data, SS / TT / FF | 110 ps | missed: 6 / 5 / 6 pins of one net over, worst 129.5 / 128.7 / 133.0 ps (A0: 1,455 / 71 / 45 pins over) | `signoff` electrical |
+| max transition, clock nets | 110 ps | 63.1 ps at SS | `make eco-compare` |
+| equivalence to A0's final netlist | proved | 137 of 137 outputs, 8,579 of 8,579 registers | `signoff` equiv |
 | function, clock tree, pins, pin order, outline | frozen | 0 changes each | `signoff` frozen |
-| added cells | under 3% of A0's 61,179 | 284 (0.46%) | `signoff` goals |
-| hold buffers | under 10% of cell area | 1.13% (1,376 buffers, 23 of them added) | `make eco-targets` |
-| cells changed | resized, swapped or moved only | 223 resized or swapped in threshold voltage, 65 moved, none removed | `signoff` frozen |
-| routing rules, DRC, LVS | clean | clean (3,614 nets wired differently from A0) | `signoff` routing, drc, lvs |
-| IR drop, VDD / VSS; power at TT | 3%; none set | 2.05% / 1.99%; 92.2 mW | `signoff` ir, power |
+| added cells | under 3% of A0's 52,257 | 84 (0.16%) | `signoff` goals |
+| hold buffers | under 10% of cell area | 1.07% (1,186 buffers, 15 of them added) | `make eco-targets` |
+| cells changed | resized, swapped or moved only | 247 resized or swapped in threshold voltage, 49 moved, none removed | `signoff` frozen |
+| routing rules, DRC, LVS | clean | clean (2,830 nets wired differently from A0) | `signoff` routing, drc, lvs |
+| IR drop, VDD / VSS; power at TT | 3%; none set | 2.05% / 1.99%; 92.0 mW | `signoff` ir, power |
 | gate-level simulation | every test, A0's final and B0's final netlist | 24 of 24 | `signoff` gatesim |
 | scan shift, reset X-check | as A0 | 16 of 16 chains, 834 cycles clean | `make scan-shift`, `reset-xcheck` on B0's netlist |
-| reset assertion to the ready outputs, SS | 500 ps | 408.8 ps | `make reset-paths` on B0 |
-| utilization, SLVT share, skew at SS | as A0 | 55.9%, 10.2%, 62.8 ps | `make eco-targets` |
+| reset assertion to the ready outputs, SS | 500 ps | 459.3 ps | `make reset-paths` on B0 |
+| utilization, SLVT share, skew at SS | as A0 | 52.9%, 9.4%, 57.2 ps | `make eco-targets` |
 
 ## Tools
 
@@ -155,8 +156,8 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-8fc2b4a, under `env -i` with an empty HOME and `THREADS=6` beside A0's
-flow, passed `.ci/run` in 8 min 34 s (`make test` 514 s), and one of
+20bb8f8, under `env -i` with an empty HOME and `THREADS=6` beside A0's
+flow, passed `.ci/run` in 8 min 32 s (`make test` 512 s), and one of
 d172298 with `THREADS=8` on an idle machine in 8 min 48 s (`make test`
 528 s). Synthesis calls the
 flow's Makefile with `-j1`, so that `make test`'s `-j2` never runs two
@@ -194,7 +195,7 @@ each sign-off runs once more with the release bars (the command takes
 `--record` and `--release` only in separate runs). `make release` runs
 the release bars alone, on the builds of `make signoff`.
 
-On the current build machine A0's flow takes about 1 h 25 min, 55 min of
+On the current build machine A0's flow takes about 1 h 15 min, 50 min of
 it in detailed routing on 14 threads, each sign-off of A0 about 12 min,
 and B0's ECO about 2 h (two detailed routes of the whole block).
 
@@ -236,24 +237,17 @@ in the GDS.
 
 ## Open work
 
-- B0 of release 1.2: the ECO's first round stopped before routing
-  (eco/route.tcl: "12 cells have no unchanged cell of their class and
-  cannot move to one"). A0's last repair turned
-  `registers.channel[27].channel_timeout[4]` to SDFHx1 RVT and its clock
-  driver to BUFx12 SLVT for hold, so RVT SDFHx1 became a master that A0
-  places and the ECO offered it to ten more registers in its hold step;
-  neither class has an unchanged cell in A0 to lend access points, and a
-  clock buffer or a register in a chain is not moved. The LEF pins and
-  obstructions of an ASAP7 cell are the same in its three threshold
-  voltages, so a peer of the same geometry in another threshold voltage
-  would serve; the ECO does not yet take one. A master that A0 never
-  placed before routing has no access points of its own, and the Tcl
-  bindings give an access point's vias and access types only as
-  unwrapped pointers, so copying a peer's points onto it was not done.
-  Hold buffers placed before routing on a path such as `scan_in[11]`'s
-  would avoid the new masters in A0.
-- Area: utilization is 52.8% on A0's final database and 52.0% on CI's
-  placement, against the outline's 52% target; the floorplan and target
+- B0's transition limit: six input pins of `net18772` are over 110 ps
+  (129.5 ps at SS, 128.7 ps at TT, 133.0 ps at FF, in both modes), so B0
+  is not signed off (signoff/pending). The ECO's first round made the net
+  when it buffered a slow net, a BUFx16f driving 13 inputs, and judged it
+  from placement; routed, it has 84 um of wire and 138 vias. The second
+  round's buffering found the violation and added no buffer, and the
+  third round swaps threshold voltages alone. Why the buffering added
+  nothing has not been looked into. The ECO needs a way to split such a
+  net after routing, and B0 then needs its ECO and sign-off again.
+- Area: utilization is 52.8% on A0's final database, 52.9% on B0's and
+  52.0% on CI's placement, against the outline's 52% target; the floorplan and target
   checks hold a band of 50% to 55%.
 - The signoff command times no path through a clear or preset pin, so
   the reset assertion to the ready outputs and the synchronous resets is
@@ -264,15 +258,16 @@ in the GDS.
   make on that path), and the reset assertion reaches `feed_b_ready` 41 ps
   inside its bound at SS. Hold is repaired with buffers only before
   routing, on global-route parasitics, which put that path 12 ps above
-  its routed figure.
-- A0's detailed routing took 55 min on 14 threads (16,268 markers after
+  its routed figure. B0's hold at FF passes by 2.8 ps, short of the
+  ECO's 3 ps aim.
+- A0's detailed routing took 50 min on 14 threads (16,268 markers after
   the first iteration). Padding kept through detailed placement, against
   the M2 end-of-line keep-out at cell pins that leads the first
   iteration, has not been tried.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- B0's ECO took 1 h 55 min on the current build machine, most of it in
+- B0's ECO took 2 h 1 min on the current build machine, most of it in
   two detailed routes of the whole block, whose first iteration visits
   every routing window. The router
   raises DRT-1231 where a kept wire ends or lands a via on a pin's shape
