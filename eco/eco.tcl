@@ -323,6 +323,26 @@ proc stronger {name sink} {
   return $found
 }
 
+# Repair judges a wire by its length alone, with no vias, and can read a
+# routed net that the extraction puts over the limit as under it. Such a
+# net is buffered again with a limit on wire length: half the distance from
+# its driver to its farthest load, in meters.
+proc farthest_load {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0.0
+  }
+  lassign [$driver getAvgXY] found x y
+  set farthest 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found load_x load_y
+      set farthest [expr {max($farthest, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+  }
+  expr {$farthest / double([[ord::get_db_block] getDbUnitsPerMicron]) * 1e-6}
+}
+
 proc net_slew {net} {
   lindex [worst_slew [get_pins -quiet -of_objects $net]] 0
 }
@@ -457,6 +477,7 @@ set target [expr {$limit * (1.0 - $slew_margin / 100.0)}]
 puts [format "eco: transition limit %.1f ps, repaired to %.1f ps" $limit $target]
 set resized 0
 set buffered 0
+set split 0
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
   if {$round > 1} {
@@ -513,6 +534,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set before [added_cells]
     rsz::repair_net_cmd $net 0 $::env(ECO_SLEW_MARGIN) 0
+    if {[added_cells] == $before} {
+      set length [expr {[farthest_load $db_net] / 2.0}]
+      puts [format "eco: %s left over the limit, buffered again at most %.1f um from a driver" $name [expr {$length * 1e6}]]
+      rsz::repair_net_cmd $net $length $::env(ECO_SLEW_MARGIN) 0
+      incr split
+    }
     incr buffered [expr {[added_cells] - $before}]
     foreach inst $held {
       $inst setDoNotTouch 1
@@ -526,7 +553,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
   legalize
 }
-puts "eco: transition: $resized drivers resized, $buffered buffers added"
+puts "eco: transition: $resized drivers resized, $buffered buffers added, $split nets buffered again by wire length"
 if {$round > $rounds} {
   refresh_parasitics
 }
