@@ -15,7 +15,7 @@ ROWS = (
     ("hold_tns_ps", "hold TNS (ps)"),
     ("hold_failing", "hold failing endpoints"),
     ("slew_over_data", "data pins over the transition limit"),
-    ("slew_worst_data_ps", "worst data transition (ps)"),
+    ("slew_worst_data_ps", "worst data pin over the limit (ps)"),
     ("slew_over_clock", "clock pins over the transition limit"),
     ("clock_nets_over", "clock nets over the transition limit"),
     ("clock_slew_worst_ps", "worst clock transition (ps)"),
@@ -30,6 +30,12 @@ def figures(folder, mode, corner):
     for line in path.read_text().splitlines():
         name, _, value = line.partition("\t")
         found[name] = value
+    missing = [key for key, _ in ROWS if key not in found]
+    if missing:
+        sys.exit(f"compare: {path} has no {', '.join(missing)}")
+    # the worst over the limit, of no pin where none is over
+    if found["slew_over_data"] == "0":
+        found["slew_worst_data_ps"] = "none"
     return found
 
 
@@ -48,7 +54,7 @@ def main():
             cells = []
             for corner in CORNERS:
                 a0, b0 = sides[corner]
-                cells.append(f"{a0.get(key, '-'):>10} / {b0.get(key, '-'):<8}")
+                cells.append(f"{a0[key]:>10} / {b0[key]:<8}")
             print(f"{label:{width}}  " + "  ".join(cells))
         print()
 
