@@ -10,12 +10,13 @@ database unchanged.
 
 Every figure here comes from B0 of release 1.2 (runs, record "Release
 1.2: one head-flag lookup per FIFO, A0 laid out again and B0's ECO on
-it", section "One build of A0 and B0"): ``make signoff THREADS=10
-RECORD=1 RELEASE=1`` with the ECO scripts of commit 20bb8f8, on A0's
-final database from the same build folder, with 4 threads for repair and
-14 for detailed routing, the sign-off of its result and its own checks.
-B0 misses the 110 ps transition limit on six pins of one net, so it is
-not signed off (section Checks).
+it", section "B0 with the wire-length repair"): ``make eco THREADS=10``
+with the ECO scripts of commit 36ad672, on A0's final database from the
+build folder of that record's section "One build of A0 and B0", with 4
+threads for repair and 14 for detailed routing, then ``make signoff-b0
+checks-b0 THREADS=10 RECORD=1 RELEASE=1`` at commit cee0c35 in the same
+folder: the sign-off of its result and its own checks. B0 is signed off
+with the release bars (section Checks).
 
 What B0 keeps
 -------------
@@ -122,7 +123,11 @@ database before it, at SS, TT and FF in one session, and then:
    of swaps alone, which keeps every wire), first to a faster
    threshold voltage of the same size, then to larger sizes. A resize
    stands only if no net at the driver's inputs goes over the limit. Nets
-   that no size mends are buffered one at a time. The setup swaps of
+   that no size mends are buffered one at a time. The buffering times a
+   wire by its length and the per-length resistance alone, without vias,
+   so it can leave a routed net that the extraction puts over the limit
+   as it was. Such a net is buffered again with a limit on wire length of
+   half the distance from its driver to its farthest load. The setup swaps of
    step 1 then run again, up to 0.1 ps above the worst slack before this
    step, since larger drivers and buffers can slow a path that held its
    margin. The hold step below ends the same way.
@@ -198,7 +203,7 @@ leaves wires of this kind on every route, A0's included, so each round
 routes about 2,500 kept nets again, and the clock nets among them (21)
 keep their wires. No clock net's pin met the error in B0.
 
-Run times (2 h 1 min in all):
+Run times (2 h 0 min in all, with ``make eco-compare``):
 
 .. list-table::
    :header-rows: 1
@@ -207,26 +212,26 @@ Run times (2 h 1 min in all):
      - run time
      - peak memory
    * - first round: load, setup, transition, hold, placement
-     - 442 s
+     - 548 s
      - 6.5 GB
    * - first round: detailed routing, five iterations
-     - 2,838 s
-     - 26.4 GB
+     - 3,011 s
+     - 26.7 GB
    * - first round: fill, outputs, extraction
-     - 31 s
+     - 35 s
      - 0.5 GB
    * - second round: load, setup, transition, hold, placement
-     - 471 s
-     - 8.2 GB
+     - 329 s
+     - 5.5 GB
    * - second round: detailed routing, five iterations
-     - 2,872 s
-     - 25.9 GB
+     - 2,697 s
+     - 26.3 GB
    * - third round: swaps only, nothing to route, finish, GDS
-     - 550 s
-     - 8.2 GB
+     - 317 s
+     - 5.5 GB
 
 The first round's router took its markers from 7,205 to 1,134, 964, 7
-and 0, and the second round's from 4,607 to 860, 692, 8 and 0. Each took
+and 0, and the second round's from 4,727 to 860, 678, 8 and 0. Each took
 about as long as A0's own route (16,268 to 0 in 2,976 s on 14 threads), because its first iteration visits every routing window of
 the block and the rerouted kept nets put markers in most of them.
 
@@ -243,10 +248,10 @@ What changed
      - remark
    * - added
      - 79
-     - 5
+     - 10
      - none
-     - 69 buffers of the transition repair and 15 hold buffers, 84 in
-       all, 0.16% of A0's cells
+     - 74 buffers of the transition repair and 15 hold buffers, 89 in
+       all, 0.17% of A0's cells
    * - resized
      - 81
      - 1
@@ -255,7 +260,7 @@ What changed
    * - swapped in threshold voltage
      - 142
      - 12
-     - 11
+     - 12
      - faster for transition and setup, slower for hold
    * - moved
      - 36 by legalization, 12 to a free site of their access class
@@ -270,9 +275,9 @@ What changed
        that A0's last repair turned to SLVT, routed as LVT
 
 The 15 hold buffers (12 of the first round, 3 of the second) take
-1.09 um2 of 8,054.4 um2 of cells. The first round removed the wires of
+1.09 um2 of 8,054.9 um2 of cells. The first round removed the wires of
 471 nets (250 of them for crossing a changed cell) and the second those
-of 15, and each round's routing step also routed again the kept nets
+of 25, and each round's routing step also routed again the kept nets
 whose wire meets a pin across a gcell line from its access point (2,514
 and 2,493).
 
@@ -291,11 +296,11 @@ eco-compare``), A0 / B0:
      - TT
      - FF
    * - setup WNS (ps)
-     - +3.5 / +9.8
-     - +146.4 / +150.3
-     - +216.7 / +220.2
+     - +3.5 / +9.9
+     - +146.4 / +147.6
+     - +216.7 / +217.5
    * - hold WNS (ps)
-     - +4.8 / +14.9
+     - +4.8 / +14.8
      - +1.8 / +7.0
      - -4.5 / +2.8
    * - hold failing endpoints
@@ -303,44 +308,47 @@ eco-compare``), A0 / B0:
      - 0 / 0
      - 13 / 0
    * - data pins over 110 ps
-     - 1,455 / 6
-     - 71 / 5
-     - 45 / 6
+     - 1,455 / 0
+     - 71 / 0
+     - 45 / 0
    * - worst data transition (ps)
-     - 157.0 / 129.5
-     - 130.3 / 128.7
-     - 130.4 / 133.0
+     - 157.0 / 109.9
+     - 130.3 / 100.0
+     - 130.4 / 100.1
    * - worst clock transition (ps)
      - 62.4 / 63.1
      - 58.0 / 58.6
      - 56.4 / 57.1
 
-No setup endpoint fails in either. In shift mode hold goes from +7.0,
-+3.5 and -1.8 ps to +16.0, +8.6 and +3.2 ps at SS, TT and FF, setup stays
-over 780 ps, and the transition figures are those of the functional mode.
+No setup endpoint fails in either. B0's worst data transitions are
+sign-off's (``make eco-compare`` gives the worst only of pins over the
+limit). In shift mode hold goes from +7.0, +3.5 and -1.8 ps to +15.8,
++8.6 and +3.2 ps at SS, TT and FF, setup stays over 780 ps, and the
+transition figures are those of the functional mode.
 
 After the first round and its routing, the extraction gave +5.5 ps of
 setup at SS, +2.1 ps of hold at FF and 19 data pins over 110 ps: the
 first round had timed the nets that it rewired from placement, and the
 rerouted kept nets changed too. The second round gave 3 drivers a larger
-or faster cell, added 2 buffers and 3 hold buffers, and swapped 12
-cells. One net was left: ``net18772``, which the first round made when it
-buffered a slow net, with a BUFx16f (``wire18789``) driving 13 OAI22 and
-OA22 inputs. Routed, it has 84 um of wire on M2 to M5 and 138 vias, and
-its far pins reach 129.5 ps at SS while the driver's own output switches
-in 25.6 ps. No size of the driver mends it, and the repair's buffering
-found the violation on it and added no buffer, in each of the step's
-four passes. The third round swaps threshold voltages alone, so it could
-not split the net either. Setup at SS ended at +9.8 ps and hold at FF at
+or faster cell, buffered 3 nets and added 3 hold buffers, and swapped 12
+cells. One of the buffered nets was ``net18772``, which the first round
+made when it buffered a slow net, with a BUFx16f (``wire18789``) driving
+13 OAI22 and OA22 inputs. Routed, it has 84 um of wire on M2 to M5 and
+138 vias, and its far pins reached 129.5 ps at SS while the driver's own
+output switched in 25.6 ps. No size of the driver mended it, and the
+buffering left it as it was, so it was buffered again with at most
+14.4 um of wire from a driver (5 buffers). The third round swapped one
+driver to a faster cell for a net over its 107.8 ps target, and 11 more
+cells for setup and hold. Setup at SS ended at +9.9 ps and hold at FF at
 +2.8 ps, short of the hold step's 3 ps margin.
 
 Checks
 ------
 
 ``signoff run signoff/gau_b0.toml --record`` on B0's database and GDS
-ended ``SIGNOFF FAIL gau_b0 (not signed off): 28 passed; failed:
-electrical``, so the run with the release bars did not start. The miss
-stands in signoff/pending with its figures.
+ended ``SIGNOFF PASS gau_b0: 29 passed`` and wrote B0's figures to
+runs/signoff.csv, and the run with the release bars then ended
+``SIGNOFF PASS gau_b0: 30 passed``, with the record compared (19 of 19).
 
 .. list-table::
    :header-rows: 1
@@ -352,31 +360,31 @@ stands in signoff/pending with its figures.
        clocks and resets proved equal to A0's final netlist, and 1,168 of
        1,168 macro inputs
    * - frozen
-     - logic, clock tree, pins, pin order and outline unchanged; 84
-       cells added, none removed, 247 changed in size or threshold
-       voltage, 49 moved, 2,830 nets wired differently from A0
+     - logic, clock tree, pins, pin order and outline unchanged; 89
+       cells added, none removed, 246 changed in size or threshold
+       voltage, 49 moved, 2,850 nets wired differently from A0
    * - slack
      - every mode and corner; setup +9.8 ps at SS, hold +2.8 ps at FF at
        worst
    * - electrical
-     - fails: 6 pins of ``net18772`` over 110 ps at SS and FF and 5 at
-       TT, worst 129.5 ps at SS (``_43975_/B1``), 128.7 ps at TT and
-       133.0 ps at FF, in both modes; no pin over its capacitance limit
+     - no pin over 110 ps, worst 109.9 ps at SS (``place10163/A``),
+       100.0 ps at TT and 100.1 ps at FF, in both modes; no pin over its
+       capacitance limit
    * - routing, drc, lvs
      - no router violation, short or open; no marker of a judged rule of
-       the kit's deck (29,220 markers in rules that stock blocks break
+       the kit's deck (29,208 markers in rules that stock blocks break
        too); the kit has no LVS deck, so LVS traced the GDS's metal to
        the cells' pins
    * - ir, power
      - 2.05% on VDD and 1.99% on VSS, 92.0 mW at TT on the workload
    * - goals
-     - ``b0_added_cells_pct`` 0.16 (at most 3)
+     - ``b0_added_cells_pct`` 0.17 (at most 3)
    * - gatesim
      - 24 of 24, on A0's final netlist and on B0's
    * - bench, coverage, mutants, rtl, crossings, clocks, sdc and the rest
      - pass
 
-Sign-off's shift-mode hold figures (+14.9, +7.0 and +2.8 ps) equal its
+Sign-off's shift-mode hold figures (+14.8, +7.0 and +2.8 ps) equal its
 functional ones and are lower than those of ``make eco-compare`` above.
 The cause of the difference has not been looked into.
 
@@ -386,10 +394,10 @@ cycles, no control output unknown), ``make eco-targets`` (utilization
 52.9%, SLVT cells 9.4%, hold buffers 1.07% of the cell area with 1,186
 buffers, skew 57.2 ps at SS and 37.6 ps at FF, insertion within 450 ps,
 all 289 pins in their order) and ``make reset-paths`` (the reset
-assertion reaches ``feed_b_ready`` in 459.3 ps against 500 ps at SS).
+assertion reaches ``feed_b_ready`` in 459.1 ps against 500 ps at SS).
 ``make eco-targets-bad`` failed both of its bad inputs, as it must: the
 hold-buffer target against a limit of 1% (1.07%), and the added-cell
-goal on a copy of B0 with buffers past 3% of A0's cells (3.17%). The
+goal on a copy of B0 with buffers past 3% of A0's cells (3.18%). The
 hand-off views of B0 (``make views-b0``) were built, and its pin table
 and LEF equal A0's.
 
@@ -400,7 +408,10 @@ Not checked
   Nothing bounds the coupling onto the clock beyond the routing rules,
   though the clock transitions measured above stayed within 0.1 ps of
   A0's.
-- Six pins of one net are over the 110 ps transition limit (above).
+- The worst data transition at SS is 0.1 ps under the limit
+  (``place10163/A``). The transition step repairs only nets over the
+  limit, to its target, so nets between the target and the limit stay
+  as they are.
 - The 3 ps margin of the hold step was not reached (+2.8 ps at FF).
 - The SRAM timing views are typical only, so every path through an SRAM,
   the IR drop and the power are estimates.

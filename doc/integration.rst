@@ -519,6 +519,5 @@ one). None is committed.
 The SRAMs have typical views only, so every arc of the Liberty views that
 passes through an SRAM is an estimate at SS and FF. For release 1.2
 ``make views-a0`` and ``make views-b0`` built both sets from the final
-databases of one build. B0's pin table and LEF are byte for byte A0's,
-and A0's are those of release 1.1. B0's database is not signed off (it
-misses the transition limit on six pins), so neither is its set.
+databases of one build folder. B0's pin table and LEF are byte for byte
+A0's, and A0's are those of release 1.1.

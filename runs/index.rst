@@ -276,6 +276,14 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 13,439
+   * - :doc:`release_1_2` (release 1.2, B0 with the wire-length repair)
+     - B0: three ECO rounds on the same A0 (ECO scripts of commit 36ad672), net18772 buffered again by wire length; SIGNOFF PASS with the release bars, own checks pass
+     - 9.9
+     - 0
+     - 2.8
+     - 0
+     - 0
+     - 13,439
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3

@@ -420,13 +420,97 @@ signoff/gau_b0.toml`` on the same database ended ``SIGNOFF OPEN gau_b0
      - SIGNOFF PASS, release bars
      - SIGNOFF FAIL on electrical
 
+B0 with the wire-length repair
+------------------------------
+
+The resizer's net repair times each wire of a net's Steiner tree from
+its length and the per-length resistance and capacitance that the flow
+sets, with no vias (by the resizer's source, its repair of one wire).
+Extracted, ``net18772`` has 138 vias on 84 um of wire, so the repair
+found the violation from the extraction, judged the tree under its
+target, and inserted nothing. Commit 36ad672 makes the transition step
+buffer such a net again: where ``rsz::repair_net_cmd`` adds no cell, it
+runs once more with a limit on wire length of half the distance from
+the driver to its farthest load. Run by hand on the first round's
+routed database, the step buffered ``net18772`` at 14.4 um with 5
+buffers, and the estimate then showed no data pin over the limit.
+
+``make eco THREADS=10`` then ran in the same build folder on the same
+A0 database, with the ECO scripts of commit 36ad672 (7,171 s, with
+``make eco-compare``). The rule did not act in the first round, whose
+log lines, counts and marker series (7,205, 1,134, 964, 7, 0) came out
+as before. In the second round it acted on ``net18772`` alone::
+
+    eco: transition round 1: 6 nets, 3 mended by a size
+    eco: net18772 left over the limit, buffered again at most 14.4 um from a driver
+    [INFO RSZ-0037] Found 1 long wires.
+    [INFO RSZ-0055] Inserted 5 buffers in 1 nets.
+    eco: transition: 3 drivers resized, 7 buffers added, 1 nets buffered again by wire length
+    eco: cells: 10 added in this round, 89 in all (0.17% of A0's 52257), 1 resized, 12 swapped, 0 moved
+
+Its router took the markers from 4,727 to 860, 678, 8 and 0 in 2,697 s.
+The third round swapped one driver for a net over its 107.8 ps target
+and 11 cells for setup and hold, and ``make eco-compare`` showed no data
+pin over 110 ps at any corner in either mode.
+
+Commit cee0c35 removes the row of signoff/pending, and ``make -j4
+signoff-b0 checks-b0 THREADS=10 RECORD=1 RELEASE=1`` ran at that commit
+(1,500 s). ``--record`` ended ``SIGNOFF PASS gau_b0: 29 passed`` and
+renewed B0's rows of runs/signoff.csv, and ``--release`` ended::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gau_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+B0's own checks passed: scan shift 16 of 16 chains (8,575 flops), reset
+X-check 834 cycles, eco-targets (utilization 52.9%, hold buffers 1.07%
+of the cell area with 1,186 buffers, 15 of them added) and reset-paths
+(``feed_b_ready`` at 459.1 ps against 500 ps at SS), and
+``eco-targets-bad`` failed both of its bad inputs (1.07% against 1%,
+and 3.18% added cells). VIEWS_RESULT
+
+.. list-table::
+   :header-rows: 1
+
+   * - B0 figure
+     - first attempt
+     - with the wire-length repair
+   * - cells added (share of A0's)
+     - 84 (0.16%)
+     - 89 (0.17%)
+   * - setup, func, SS / TT / FF
+     - +9.8 / +150.3 / +220.2 ps
+     - +9.9 / +147.6 / +217.5 ps
+   * - hold, func, SS / TT / FF
+     - +14.9 / +7.0 / +2.8 ps
+     - +14.8 / +7.0 / +2.8 ps
+   * - data pins over 110 ps, SS / TT / FF
+     - 6 / 5 / 6, worst 129.5 / 128.7 / 133.0 ps
+     - none, worst 109.9 / 100.0 / 100.1 ps
+   * - nets wired differently from A0
+     - 2,830
+     - 2,850
+   * - sign-off
+     - SIGNOFF FAIL on electrical
+     - SIGNOFF PASS, release bars
+
+The worst data pin at SS (``place10163/A``) is 0.1 ps under the limit.
+The transition step picks only nets over the limit and repairs them to
+its target, so a net between the target and the limit is left as it
+is. ``make eco-compare`` had printed the worst data transition over the
+violators alone, 0.0 ps for B0; commit 16600d3 prints ``none`` there
+and stops on a missing figure.
+
 Not done
 --------
 
-- B0 of release 1.2 misses the 110 ps transition limit on six pins of
-  one net (above), so B0 is not signed off and was not judged with the
-  release bars. The ECO needs a way to split a net that its repair leaves
-  over the limit after routing.
+- No single ``make signoff`` from an empty build folder ran at commit
+  cee0c35. A0's stages were built at commit d79e260 and kept by content
+  at the later commits, whose changes touch only the ECO's scripts,
+  documents, run records and signoff/pending. B0's ECO was built again
+  in the same folder.
+- B0's worst data transition at SS is 0.1 ps under the limit, and its
+  hold at FF +2.8 ps, short of the hold step's 3 ps margin.
 - A0's hold at FF passes by 0.5 ps. The hold repair before routing works
   on global-route parasitics, which put the failing path 12.4 ps above its
   routed figure, and before commit c97ed56 against the flow's reference

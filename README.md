@@ -12,23 +12,23 @@ clock tree, taps and repair buffers.
 ![routed database after the last repair: macros, cell rows, M3 and M4, pins](runs/route.png)
 
 The current build is release 1.2 (run record "Release 1.2: one head-flag
-lookup per FIFO, A0 laid out again and B0's ECO on it", section "One
-build of A0 and B0"). A0 and B0 come from one build folder that started
-empty: `make flow-gds THREADS=8` at commit d79e260, then `make signoff
-THREADS=10 RECORD=1 RELEASE=1` at commit 20bb8f8. A0 is signed off at
-52.8% utilization: `signoff run signoff/gau.toml --release` ended
-`SIGNOFF PASS gau: 29 passed`, and every own check passed and failed on
-its bad inputs.
+lookup per FIFO, A0 laid out again and B0's ECO on it", sections "One
+build of A0 and B0" and "B0 with the wire-length repair"). A0 and B0
+come from one build folder that started empty. `make flow-gds THREADS=8`
+at commit d79e260 built A0, and `make signoff THREADS=10 RECORD=1
+RELEASE=1` at commit 20bb8f8 signed it off. B0's ECO was then built
+again in the same folder with the ECO scripts of commit 36ad672 (`make
+eco THREADS=10`), on the same A0 database, and `make signoff-b0 checks-b0
+THREADS=10 RECORD=1 RELEASE=1` at commit cee0c35 signed it off. No input
+of an A0 stage changed between these commits, so make kept every A0
+stage. A0 is signed off at 52.8% utilization: `signoff run
+signoff/gau.toml --release` ended `SIGNOFF PASS gau: 29 passed`.
 
 B0 is A0 with the late change, 10 ps of hold uncertainty and a 110 ps
 transition limit, made by the timing ECO in eco/ on A0's routed database.
-B0 of release 1.2 is not signed off. Its sign-off ended `SIGNOFF FAIL
-gau_b0: 28 passed; failed: electrical`, because six input pins of one net
-that the ECO added are over 110 ps (129.5 ps at SS); every other check
-and every own check of B0 passed. The miss stands in signoff/pending,
-with which `signoff run signoff/gau_b0.toml` on the same database ends
-`SIGNOFF OPEN gau_b0 (not signed off): 29 passed; open: electrical`
-(Open work). Release 1.0 is commit e8318de.
+B0 is signed off: `signoff run signoff/gau_b0.toml --release` ended
+`SIGNOFF PASS gau_b0: 30 passed`. Every own check of A0 and B0 passed
+and failed on its bad inputs. Release 1.0 is commit e8318de.
 
 ## Documents
 
@@ -94,32 +94,32 @@ release 1.1 bring 48 channels to 44,677 cells.
 
 B0 adopts 10 ps of hold uncertainty and a 110 ps transition limit (the
 late change) as a timing ECO on A0's routed database. Every figure in
-this table comes from B0 of the same build (`make signoff THREADS=10
-RECORD=1 RELEASE=1` at commit 20bb8f8), whose `signoff run
-signoff/gau_b0.toml --record` ended `SIGNOFF FAIL gau_b0 (not signed
-off): 28 passed; failed: electrical`; the run with the release bars did
-not start. B0's change summary is doc/b0_change.rst. No script or patch
+this table comes from B0 of the same build folder (`make eco
+THREADS=10` at commit 36ad672, then `make signoff-b0 checks-b0
+THREADS=10 RECORD=1 RELEASE=1` at commit cee0c35), whose `signoff run
+signoff/gau_b0.toml --release` ended `SIGNOFF PASS gau_b0: 30 passed`.
+B0's change summary is doc/b0_change.rst. No script or patch
 of an ECO is tied to one layout: eco/ and the bad-input cases in
 tests/cases act on whichever database they are given, so none is left
 over from an earlier release.
 
 | target | limit | measured | check |
 |---|---|---|---|
-| setup slack, func, SS / TT / FF | not negative | +9.8 / +150.3 / +220.2 ps | `signoff` slack |
-| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +14.9 / +7.0 / +2.8 ps | `signoff` slack |
+| setup slack, func, SS / TT / FF | not negative | +9.9 / +147.6 / +217.5 ps | `signoff` slack |
+| hold slack, func, SS / TT / FF, 10 ps uncertainty | not negative | +14.8 / +7.0 / +2.8 ps | `signoff` slack |
 | setup and hold, shift | not negative | setup +784.4 ps at SS, hold +2.8 ps at FF | `signoff` slack |
-| max transition, data, SS / TT / FF | 110 ps | missed: 6 / 5 / 6 pins of one net over, worst 129.5 / 128.7 / 133.0 ps (A0: 1,455 / 71 / 45 pins over) | `signoff` electrical |
+| max transition, data, SS / TT / FF | 110 ps | no pin over; worst 109.9 / 100.0 / 100.1 ps (A0: 1,455 / 71 / 45 pins over) | `signoff` electrical |
 | max transition, clock nets | 110 ps | 63.1 ps at SS | `make eco-compare` |
 | equivalence to A0's final netlist | proved | 137 of 137 outputs, 8,579 of 8,579 registers | `signoff` equiv |
 | function, clock tree, pins, pin order, outline | frozen | 0 changes each | `signoff` frozen |
-| added cells | under 3% of A0's 52,257 | 84 (0.16%) | `signoff` goals |
+| added cells | under 3% of A0's 52,257 | 89 (0.17%) | `signoff` goals |
 | hold buffers | under 10% of cell area | 1.07% (1,186 buffers, 15 of them added) | `make eco-targets` |
-| cells changed | resized, swapped or moved only | 247 resized or swapped in threshold voltage, 49 moved, none removed | `signoff` frozen |
-| routing rules, DRC, LVS | clean | clean (2,830 nets wired differently from A0) | `signoff` routing, drc, lvs |
+| cells changed | resized, swapped or moved only | 246 resized or swapped in threshold voltage, 49 moved, none removed | `signoff` frozen |
+| routing rules, DRC, LVS | clean | clean (2,850 nets wired differently from A0) | `signoff` routing, drc, lvs |
 | IR drop, VDD / VSS; power at TT | 3%; none set | 2.05% / 1.99%; 92.0 mW | `signoff` ir, power |
 | gate-level simulation | every test, A0's final and B0's final netlist | 24 of 24 | `signoff` gatesim |
 | scan shift, reset X-check | as A0 | 16 of 16 chains, 834 cycles clean | `make scan-shift`, `reset-xcheck` on B0's netlist |
-| reset assertion to the ready outputs, SS | 500 ps | 459.3 ps | `make reset-paths` on B0 |
+| reset assertion to the ready outputs, SS | 500 ps | 459.1 ps | `make reset-paths` on B0 |
 | utilization, SLVT share, skew at SS | as A0 | 52.9%, 9.4%, 57.2 ps | `make eco-targets` |
 
 ## Tools
@@ -237,15 +237,11 @@ in the GDS.
 
 ## Open work
 
-- B0's transition limit: six input pins of `net18772` are over 110 ps
-  (129.5 ps at SS, 128.7 ps at TT, 133.0 ps at FF, in both modes), so B0
-  is not signed off (signoff/pending). The ECO's first round made the net
-  when it buffered a slow net, a BUFx16f driving 13 inputs, and judged it
-  from placement; routed, it has 84 um of wire and 138 vias. The second
-  round's buffering found the violation and added no buffer, and the
-  third round swaps threshold voltages alone. Why the buffering added
-  nothing has not been looked into. The ECO needs a way to split such a
-  net after routing, and B0 then needs its ECO and sign-off again.
+- Release 1.2's two sign-offs ran in one build folder that started
+  empty, but not from one `make signoff` at one commit: B0's ECO was
+  built again there after the ECO's transition step changed (commit
+  36ad672). A0's stages were kept by content, since no input of theirs
+  changed after commit d79e260.
 - Area: utilization is 52.8% on A0's final database, 52.9% on B0's and
   52.0% on CI's placement, against the outline's 52% target; the floorplan and target
   checks hold a band of 50% to 55%.
@@ -259,7 +255,8 @@ in the GDS.
   inside its bound at SS. Hold is repaired with buffers only before
   routing, on global-route parasitics, which put that path 12 ps above
   its routed figure. B0's hold at FF passes by 2.8 ps, short of the
-  ECO's 3 ps aim.
+  ECO's 3 ps aim, and its worst data transition at SS is 109.9 ps, 0.1
+  ps under the limit, because the ECO repairs only nets over the limit.
 - A0's detailed routing took 50 min on 14 threads (16,268 markers after
   the first iteration). Padding kept through detailed placement, against
   the M2 end-of-line keep-out at cell pins that leads the first
@@ -267,7 +264,7 @@ in the GDS.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- B0's ECO took 2 h 1 min on the current build machine, most of it in
+- B0's ECO took 2 h 0 min on the current build machine, most of it in
   two detailed routes of the whole block, whose first iteration visits
   every routing window. The router
   raises DRT-1231 where a kept wire ends or lands a via on a pin's shape
