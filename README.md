@@ -155,11 +155,10 @@ It then checks the placed database for unconstrained endpoints,
 constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
-fail. `.ci/run` calls it and prints each step's time. A clean clone of commit
-20bb8f8, under `env -i` with an empty HOME and `THREADS=6` beside A0's
-flow, passed `.ci/run` in 8 min 32 s (`make test` 512 s), and one of
-a00cee5 with `THREADS=8` on an idle machine in 9 min 22 s (`make test`
-561 s). Synthesis calls the
+fail. `.ci/run` installs GNU time where it is missing, calls it and
+prints each step's time. A clean clone of commit 7ab2e6f, under `env -i`
+with an empty HOME and `THREADS=8` on an idle machine, passed `.ci/run`
+in 8 min 32 s (`make test` 512 s). Synthesis calls the
 flow's Makefile with `-j1`, so that `make test`'s `-j2` never runs two
 yosys sessions in one folder.
 
