@@ -3735,6 +3735,23 @@ module gau_tb;
       read_register(GLOBAL_CHANNEL, REG_DISABLED_DROPS, value);
       if (value != 14 || disabled_drops != 14) fail($sformatf("DISABLED_DROPS reads %0d after 14 disabled descriptors", value));
       finish_case("both_heads_disabled_after_reset");
+
+      // core reset in the middle of a walk
+      // observe_edge holds both lanes idle from the reset edge to the first transfer after it
+      for (int word = 0; word < 64; word++)
+        write_member(320 + word, member_word(((320 + word) << 2) | 3, ((320 + word) << 2) | 2, ((320 + word) << 2) | 1,
+                                             (320 + word) << 2));
+      configure_channel(6, 32'h0600_0000, 0, 320, 64);
+      settle();
+      force_gap(6);
+      while (!(walk_active && walk_channel == 6)) @(sampled);
+      wait_cycles(8);
+      if (!walk_active || egr_inv == '0) fail("bench error: the walk of channel 6 is not on the lane at the core reset");
+      core_reset_begin();
+      core_reset_end();
+      wait_cycles(4);
+      expect_register(6, REG_CONTROL, 0);
+      finish_case("reset_during_walk");
     endtask
 
     // core reset over a single edge with the synchronizer bypassed
