@@ -10,13 +10,14 @@ database unchanged.
 
 Every figure here comes from B0 of release 1.2 (runs, record "Release
 1.2: one head-flag lookup per FIFO, A0 laid out again and B0's ECO on
-it", section "B0 with the wire-length repair"): ``make eco THREADS=10``
-with the ECO scripts of commit 36ad672, on A0's final database from the
-build folder of that record's section "One build of A0 and B0", with 4
-threads for repair and 14 for detailed routing, then ``make signoff-b0
-checks-b0 THREADS=10 RECORD=1 RELEASE=1`` at commit cee0c35 in the same
-folder: the sign-off of its result and its own checks. B0 is signed off
-with the release bars (section Checks).
+it", section "A build with the reset-during-walk case"): ``make eco
+THREADS=10`` at commit 4c76b81, on A0's final database from the same
+build folder, with 4 threads for repair and 14 for detailed routing, then
+``make signoff-b0 checks-b0 THREADS=10 RELEASE=1`` at the same commit:
+the sign-off of its result and its own checks. The ECO's repair and
+routing scripts are those of commit 36ad672, and every figure equals that
+of the earlier build in that record's section "B0 with the wire-length
+repair". B0 is signed off with the release bars (section Checks).
 
 What B0 keeps
 -------------

@@ -284,6 +284,22 @@ router's violations. Area is report_design_area's, cells and macros.
      - 0
      - 0
      - 13,439
+   * - :doc:`release_1_2` (release 1.2, build with the reset-during-walk case, A0)
+     - A0 from an empty build folder (flow at commit e5c79ef), signed off at commit 4c76b81 with the release bars, figures as before, own checks pass
+     - 3.5
+     - 0
+     - 0.5
+     - 0
+     - 0
+     - 13,542
+   * - :doc:`release_1_2` (release 1.2, build with the reset-during-walk case, B0)
+     - B0: three ECO rounds on that A0 at commit 4c76b81, figures as before; SIGNOFF PASS with the release bars, own checks pass
+     - 9.9
+     - 0
+     - 2.8
+     - 0
+     - 0
+     - 13,439
    * - :doc:`place_global_runtime`
      - detailed placement, routability-driven global placement only
      - -1,127.3

@@ -467,7 +467,8 @@ X-check 834 cycles, eco-targets (utilization 52.9%, hold buffers 1.07%
 of the cell area with 1,186 buffers, 15 of them added) and reset-paths
 (``feed_b_ready`` at 459.1 ps against 500 ps at SS), and
 ``eco-targets-bad`` failed both of its bad inputs (1.07% against 1%,
-and 3.18% added cells). VIEWS_RESULT
+and 3.18% added cells). ``make views-b0``
+gave a pin table and LEF byte for byte equal to A0's.
 
 .. list-table::
    :header-rows: 1
@@ -501,14 +502,72 @@ is. ``make eco-compare`` had printed the worst data transition over the
 violators alone, 0.0 ps for B0; commit 16600d3 prints ``none`` there
 and stops on a missing figure.
 
+A build with the reset-during-walk case
+---------------------------------------
+
+Commit 4c76b81 adds the bench case ``reset_during_walk`` to the resets
+run. It writes a 64-word membership list for channel 6, forces its gap,
+and pulls ``core_rst_n`` low eight cycles into the set walk while the lane
+carries walk words. The bench's check that both lanes are idle from the
+first edge of a core reset to the first transfer after it then reaches
+the walk pipeline's valid bits. On the RTL with the reset of the walker's
+``member_valid`` removed, built with ``verilator --no-assert`` as the
+signoff command simulates its mutants, the resets run failed::
+
+    BENCH FAIL cycle 5579 (resets): a lane is not idle after core reset and before the first transfer (egr_desc 00000000000000000, egr_inv 1a9bd4daa6b534)
+
+With assertions on, the stale bitmap's assertion that no walk writes
+during its clear stops the same run one edge earlier. On the correct
+RTL, ``make rtl-checks THREADS=6`` passed in 217 s: bench 16 of 16,
+mutants 30 of 30 and 20 of 20, coverage 100% of lines and branches, the
+reference lanes and the directed runs.
+
+A clone of commit e5c79ef ran ``make flow-gds THREADS=8`` in a build
+folder that started empty (5,637 s, detailed routing 3,588 s on 14
+threads, its markers 16,268, 2,269, 1,627, 19 and 0 as in the earlier
+builds). No flow stage reads the bench, so commit 4c76b81 changes no
+input of the flow. At commit 4c76b81 in the same folder ``make eco
+THREADS=10`` built B0 (7,713 s) beside ``make signoff-a0 checks-a0
+THREADS=4 RELEASE=1`` (3,758 s), and ``make signoff-b0 checks-b0
+THREADS=10 RELEASE=1`` then signed off B0. No run renewed
+runs/signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO step
+     - run time
+   * - first round: repair, route (markers 7,205, 1,134, 964, 7, 0), finish
+     - 492 s, 3,248 s, 41 s
+   * - second round: repair (net18772 buffered again at 14.4 um), route (4,727, 860, 678, 8, 0), finish
+     - 339 s, 2,907 s, 30 s
+   * - third round: swaps only, finish
+     - 314 s, 38 s
+
+A0's sign-off ended ``SIGNOFF PASS gau: 29 passed`` with ``record 18 of
+18 items passed``, and with the release bars ``SIGNOFF PASS gau: 29
+passed``. B0's ended ``SIGNOFF PASS gau_b0: 30 passed`` with ``record 19
+of 19 items passed``, and with the release bars ``SIGNOFF PASS gau_b0: 30 passed``. Every
+figure equals that of the earlier build: A0 setup +3.5 / +146.4 / +216.7
+ps and hold +9.8 / +6.8 / +0.5 ps, 52,257 cells, 52.8%; B0 setup +9.9 /
++147.6 / +217.5 ps and hold +14.8 / +7.0 / +2.8 ps, 89 cells added, 246
+resized or swapped, 49 moved, 52.9%; IR drop 2.05% and 1.99%, 92.0 mW.
+Gate-level simulation passed 24 of 24 in each sign-off; the resets run
+printed ``CASE reset_during_walk ok`` on the synthesized and the final
+netlist from each of the four starts, in A0's and in B0's. The release
+draw of mutants was caught 29 of 30 by the bench alone, as before. Every
+own check of A0 and B0 passed and failed on its bad inputs, with the
+figures of the earlier build (reset to ``feed_b_ready`` 459.2 ps on A0
+and 459.1 ps on B0 at SS).
+
 Not done
 --------
 
-- No single ``make signoff`` from an empty build folder ran at commit
-  cee0c35. A0's stages were built at commit d79e260 and kept by content
-  at the later commits, whose changes touch only the ECO's scripts,
-  documents, run records and signoff/pending. B0's ECO was built again
-  in the same folder.
+- No single ``make signoff`` from an empty build folder ran at one
+  commit. The last build ran four make commands in one folder that
+  started empty: A0's flow at commit e5c79ef, and the ECO, both
+  sign-offs and the own checks at commit 4c76b81, which differs from it
+  only in the bench.
 - B0's worst data transition at SS is 0.1 ps under the limit, and its
   hold at FF +2.8 ps, short of the hold step's 3 ps margin.
 - A0's hold at FF passes by 0.5 ps. The hold repair before routing works

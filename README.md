@@ -12,17 +12,18 @@ clock tree, taps and repair buffers.
 ![routed database after the last repair: macros, cell rows, M3 and M4, pins](runs/route.png)
 
 The current build is release 1.2 (run record "Release 1.2: one head-flag
-lookup per FIFO, A0 laid out again and B0's ECO on it", sections "One
-build of A0 and B0" and "B0 with the wire-length repair"). A0 and B0
-come from one build folder that started empty. `make flow-gds THREADS=8`
-at commit d79e260 built A0, and `make signoff THREADS=10 RECORD=1
-RELEASE=1` at commit 20bb8f8 signed it off. B0's ECO was then built
-again in the same folder with the ECO scripts of commit 36ad672 (`make
-eco THREADS=10`), on the same A0 database, and `make signoff-b0 checks-b0
-THREADS=10 RECORD=1 RELEASE=1` at commit cee0c35 signed it off. No input
-of an A0 stage changed between these commits, so make kept every A0
-stage. A0 is signed off at 52.8% utilization: `signoff run
-signoff/gau.toml --release` ended `SIGNOFF PASS gau: 29 passed`.
+lookup per FIFO, A0 laid out again and B0's ECO on it", section "A build
+with the reset-during-walk case"). A0 and B0 come from one build folder
+that started empty. A clone of commit e5c79ef built A0 (`make flow-gds
+THREADS=8`); commit 4c76b81 adds one bench case and changes no input of
+the flow. At commit 4c76b81 in the same folder, `make eco THREADS=10`
+built B0 on that A0, `make signoff-a0 checks-a0 THREADS=4 RELEASE=1`
+signed off A0 and ran its own checks, and `make signoff-b0 checks-b0
+THREADS=10 RELEASE=1` did the same for B0. Every sign-off figure equals
+runs/signoff.csv, which the earlier build of sections "One build of A0
+and B0" and "B0 with the wire-length repair" wrote. A0 is signed off at
+52.8% utilization: `signoff run signoff/gau.toml --release` ended
+`SIGNOFF PASS gau: 29 passed`.
 
 B0 is A0 with the late change, 10 ps of hold uncertainty and a 110 ps
 transition limit, made by the timing ECO in eco/ on A0's routed database.
@@ -43,13 +44,9 @@ and failed on its bad inputs. Release 1.0 is commit e8318de.
 
 ## Targets and results
 
-Every figure in this table comes from A0 of release 1.2 (run record
-"Release 1.2: one head-flag lookup per FIFO, A0 laid out again and B0's
-ECO on it", section "One build of A0 and B0"): `make flow-gds THREADS=8`
-in a build folder that started empty at commit d79e260, and `make
-signoff THREADS=10 RECORD=1 RELEASE=1` at commit 20bb8f8 in the same
-folder, whose `signoff run signoff/gau.toml --release` ended `SIGNOFF
-PASS gau: 29 passed`.
+Every figure in this table comes from A0 of that build (commit 4c76b81),
+whose `signoff run signoff/gau.toml --release` ended `SIGNOFF PASS gau:
+29 passed`.
 
 | target | limit | measured | check |
 |---|---|---|---|
@@ -94,10 +91,10 @@ release 1.1 bring 48 channels to 44,677 cells.
 
 B0 adopts 10 ps of hold uncertainty and a 110 ps transition limit (the
 late change) as a timing ECO on A0's routed database. Every figure in
-this table comes from B0 of the same build folder (`make eco
-THREADS=10` at commit 36ad672, then `make signoff-b0 checks-b0
-THREADS=10 RECORD=1 RELEASE=1` at commit cee0c35), whose `signoff run
-signoff/gau_b0.toml --release` ended `SIGNOFF PASS gau_b0: 30 passed`.
+this table comes from B0 of the same build (`make eco THREADS=10`, then
+`make signoff-b0 checks-b0 THREADS=10 RELEASE=1`, at commit 4c76b81),
+whose `signoff run signoff/gau_b0.toml --release` ended `SIGNOFF PASS
+gau_b0: 30 passed`.
 B0's change summary is doc/b0_change.rst. No script or patch
 of an ECO is tied to one layout: eco/ and the bad-input cases in
 tests/cases act on whichever database they are given, so none is left
@@ -171,6 +168,12 @@ copy is replayed) and `far_jump` (late copies behind an out-of-window
 jump of 2^31 - 1). Both sign-off configurations list them as an extra bench,
 which counts for coverage and mutants but not at a release.
 
+At every core reset the bench checks that both lanes are idle from the
+first edge of the reset to the first transfer after it. The resets run
+makes one of these resets eight cycles into the set walk of a 64-word
+membership list (case `reset_during_walk`), while the walk pipeline
+holds valid words, so that the check reaches the pipeline's valid bits.
+
 CI's global placement is not timing-driven (`PLACE_TIMING_DRIVEN=0`), so
 CI checks the constraints, legality, supplies, floorplan and scan chains of
 a placement whose buffering and slack say nothing about the flow's. Repair
@@ -194,9 +197,11 @@ each sign-off runs once more with the release bars (the command takes
 `--record` and `--release` only in separate runs). `make release` runs
 the release bars alone, on the builds of `make signoff`.
 
-On the current build machine A0's flow takes about 1 h 15 min, 50 min of
-it in detailed routing on 14 threads, each sign-off of A0 about 12 min,
-and B0's ECO about 2 h (two detailed routes of the whole block).
+On the current build machine A0's flow from an empty folder took 1 h 13
+min and 1 h 34 min in the last two builds, 50 and 60 min of it in
+detailed routing on 14 threads. A sign-off of A0 takes about 12 min with
+10 jobs, and took 24 min with 4 jobs beside B0's ECO. B0's ECO takes
+about 2 h (two detailed routes of the whole block).
 
 | target | checks | bad input |
 |---|---|---|
@@ -236,11 +241,11 @@ in the GDS.
 
 ## Open work
 
-- Release 1.2's two sign-offs ran in one build folder that started
-  empty, but not from one `make signoff` at one commit: B0's ECO was
-  built again there after the ECO's transition step changed (commit
-  36ad672). A0's stages were kept by content, since no input of theirs
-  changed after commit d79e260.
+- Release 1.2's sign-offs ran in one build folder that started empty,
+  but not from one `make signoff` at one commit: A0's flow ran at commit
+  e5c79ef, and the ECO, both sign-offs and the own checks ran at commit
+  4c76b81, as four make commands. The two commits differ only in the
+  bench, which no flow stage reads.
 - Area: utilization is 52.8% on A0's final database, 52.9% on B0's and
   52.0% on CI's placement, against the outline's 52% target; the floorplan and target
   checks hold a band of 50% to 55%.
@@ -256,16 +261,16 @@ in the GDS.
   its routed figure. B0's hold at FF passes by 2.8 ps, short of the
   ECO's 3 ps aim, and its worst data transition at SS is 109.9 ps, 0.1
   ps under the limit, because the ECO repairs only nets over the limit.
-- A0's detailed routing took 50 min on 14 threads (16,268 markers after
-  the first iteration). Padding kept through detailed placement, against
+- A0's detailed routing takes 50 to 60 min on 14 threads (16,268 markers
+  after the first iteration). Padding kept through detailed placement, against
   the M2 end-of-line keep-out at cell pins that leads the first
   iteration, has not been tried.
 - The clock gates hang on a shallow tree of their own, about 140 ps ahead
   of the registers before the tree repair (route run 5), which costs setup
   on their enables and is mended by repair rather than by the tree.
-- B0's ECO took 2 h 0 min on the current build machine, most of it in
-  two detailed routes of the whole block, whose first iteration visits
-  every routing window. The router
+- B0's ECO took 2 h 0 min and 2 h 9 min in the last two builds on the
+  current build machine, most of it in two detailed routes of the whole
+  block, whose first iteration visits every routing window. The router
   raises DRT-1231 where a kept wire ends or lands a via on a pin's shape
   in a routing window that holds none of the access points of the pin's
   class, and the ECO routes again every kept net whose wire meets a pin
