@@ -153,9 +153,9 @@ constraints that match nothing, illegal macros and unconnected supplies,
 runs `signoff run --early` on it, and runs the floorplan and scan check,
 once on the database and once on each of two bad inputs, on which it must
 fail. `.ci/run` installs GNU time where it is missing, calls it and
-prints each step's time. A clean clone of commit 7ab2e6f, under `env -i`
+prints each step's time. A clean clone of commit 3580f5c, under `env -i`
 with an empty HOME and `THREADS=8` on an idle machine, passed `.ci/run`
-in 8 min 32 s (`make test` 512 s). Synthesis calls the
+in 10 min 7 s (`make test` 607 s). Synthesis calls the
 flow's Makefile with `-j1`, so that `make test`'s `-j2` never runs two
 yosys sessions in one folder.
 
